@@ -45,6 +45,7 @@ module apb_regs
   logic        hold_write;
   logic [31:0] hold_data;
   logic [31:0] read_hold;
+  logic        refused_hold;
 
   // apb_clk domain
   logic        acknowledge_seen;
@@ -93,6 +94,8 @@ module apb_regs
   // Every access ends a cycle after its decision, so each has a wait state.
   // A core access cut by a core reset ends with an error and drops its
   // request, so the handshake is idle again when the core leaves reset.
+  // A reset too short for the synchronizer to catch is reported by the core
+  // side, which refuses the request it finds waiting when it leaves reset.
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       request <= 1'b0;
@@ -101,7 +104,7 @@ module apb_regs
     end else if (request) begin
       request <= !(core_in_reset || acknowledge_seen);
       ready <= core_in_reset || acknowledge_seen;
-      pslverr <= core_in_reset;
+      pslverr <= core_in_reset || (acknowledge_seen && refused_hold);
     end else begin
       request <= start;
       ready <= access && (!core_register || core_in_reset);
@@ -132,6 +135,8 @@ module apb_regs
 
   // core_clk domain
   logic        request_seen;
+  logic        answer;
+  logic        refusing;
   logic        perform;
   logic        write_strobe;
   logic        table_access;
@@ -164,9 +169,28 @@ module apb_regs
     end
   end
 
+  // Refuse a request that was already up when the core left reset, since
+  // the APB side may not have seen the reset and the access was cut by it.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      refusing <= 1'b1;
+    end else if (!request_seen) begin
+      refusing <= 1'b0;
+    end
+  end
+
+  assign answer = request_seen && !acknowledge;
+
+  // Hold the outcome with the acknowledge, like the read data
+  always_ff @(posedge core_clk) begin
+    if (answer) begin
+      refused_hold <= refusing;
+    end
+  end
+
   // The APB side has already rejected unlisted addresses, so the core side
   // decodes only the address bits that tell the listed registers apart.
-  assign perform = request_seen && !acknowledge;
+  assign perform = answer && !refusing;
   assign write_strobe = perform && hold_write;
   assign table_access = hold_address[6];
   assign config_write = write_strobe && !table_access && hold_address[3:2] == 2'b01;
