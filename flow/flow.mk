@@ -12,6 +12,7 @@ FLOW_ENV := FLOW_BUILD=$(abspath $(FLOW_BUILD)) KIT_DIR=$(abspath $(KIT_DIR)) FL
 OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
 
 FLOW_SETTINGS := flow/settings.tcl flow/load.tcl
+LATE_SETTINGS := flow/settings_late.tcl
 KIT_VIEWS := $(KIT_DIR)/asap7_tech_7m.lef $(KIT_DIR)/set_rc.tcl $(KIT_DIR)/make_tracks.tcl $(KIT_DIR)/asap7_7m.lyt
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/crossings.sdc
 
@@ -88,9 +89,9 @@ cts: $(FLOW_BUILD)/5_1_cts.odb
 repair_post_cts: $(FLOW_BUILD)/5_2_repair.odb
 global_route: $(FLOW_BUILD)/6_global_route.odb
 
-$(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/4_placed.odb $(SDC_FILES) flow/cts.tcl $(FLOW_SETTINGS)
-$(FLOW_BUILD)/repair_post_cts.inputs: $(FLOW_BUILD)/5_1_cts.odb $(SDC_FILES) flow/repair_post_cts.tcl $(FLOW_SETTINGS)
-$(FLOW_BUILD)/global_route.inputs: $(FLOW_BUILD)/5_2_repair.odb $(SDC_FILES) flow/global_route.tcl $(FLOW_SETTINGS)
+$(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/4_placed.odb $(SDC_FILES) flow/cts.tcl $(FLOW_SETTINGS) $(LATE_SETTINGS)
+$(FLOW_BUILD)/repair_post_cts.inputs: $(FLOW_BUILD)/5_1_cts.odb $(SDC_FILES) flow/repair_post_cts.tcl $(FLOW_SETTINGS) $(LATE_SETTINGS)
+$(FLOW_BUILD)/global_route.inputs: $(FLOW_BUILD)/5_2_repair.odb $(SDC_FILES) flow/global_route.tcl $(FLOW_SETTINGS) $(LATE_SETTINGS)
 
 $(FLOW_BUILD)/5_1_cts.odb: $(FLOW_BUILD)/cts.inputs
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_LOGS)/cts.log flow/cts.tcl
@@ -100,3 +101,28 @@ $(FLOW_BUILD)/5_2_repair.odb: $(FLOW_BUILD)/repair_post_cts.inputs
 
 $(FLOW_BUILD)/6_global_route.odb: $(FLOW_BUILD)/global_route.inputs
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_LOGS)/global_route.log flow/global_route.tcl
+
+# Detailed route, fill, final views and GDS
+.PHONY: detail_route finish gds
+detail_route: $(FLOW_BUILD)/7_routed.odb
+finish: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/final.gds
+
+GDS_CELLS := $(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,L_220121a.gds R_220121a.gds SL_220121a.gds)
+
+$(FLOW_BUILD)/detail_route.inputs: $(FLOW_BUILD)/6_global_route.odb $(SDC_FILES) flow/detail_route.tcl $(FLOW_SETTINGS) $(LATE_SETTINGS)
+$(FLOW_BUILD)/finish.inputs: $(FLOW_BUILD)/7_routed.odb $(SDC_FILES) flow/finish.tcl $(FLOW_SETTINGS) $(LATE_SETTINGS)
+$(FLOW_BUILD)/gds.inputs: $(FLOW_BUILD)/final.def $(KIT_VIEWS) $(GDS_CELLS)
+
+$(FLOW_BUILD)/7_routed.odb: $(FLOW_BUILD)/detail_route.inputs
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_LOGS)/detail_route.log flow/detail_route.tcl
+
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef &: $(FLOW_BUILD)/finish.inputs
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_LOGS)/finish.log flow/finish.tcl
+
+# The fakeram macros come as abstracts only, so their cells stay empty in the stream
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.inputs
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=xcopy_engine -rd in_def=$(FLOW_BUILD)/final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(KIT_DIR)/asap7_7m.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_LOGS)/gds.log
+	test -s $@

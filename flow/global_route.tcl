@@ -1,6 +1,7 @@
 # Global route
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] settings_late.tcl]
 stage_start global_route
 open_stage $build_dir/5_2_repair.odb SS
 set ::clock_tree_built 1
@@ -9,11 +10,42 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# Route M2 to M7
+# Widen the upper nets of the clock tree
+# The rule is assigned only now, because repair on nets that carry a rule can stop with ODB-0445.
+set widths {}
+set spacings {}
+set dbu [$tech getDbUnitsPerMicron]
+foreach layer [$tech getLayers] {
+  if {[$layer getRoutingLevel] == 0} {
+    continue
+  }
+  lappend widths [$layer getName] [expr {2.0 * [$layer getWidth] / $dbu}]
+  lappend spacings [$layer getName] [expr {2.0 * [$layer getSpacing] / $dbu}]
+}
+create_ndr -name $clock_root_ndr -width $widths -spacing $spacings
+if {[$block findNonDefaultRule $clock_root_ndr] eq "NULL"} {
+  error "flow: rule $clock_root_ndr was not created"
+}
+set wide_nets {}
+foreach net [$block getNets] {
+  foreach pattern $clock_wide_nets {
+    if {[string match $pattern [$net getName]]} {
+      assign_ndr -ndr $clock_root_ndr -net [$net getName]
+      lappend wide_nets [$net getName]
+      break
+    }
+  }
+}
+puts "flow: rule $clock_root_ndr on [llength $wide_nets] clock nets"
+if {![llength $wide_nets]} {
+  error "flow: no clock net matches $clock_wide_nets"
+}
+
+# Route signals on M2 to M7 and clocks on the upper layers
 foreach layer {M2 M3 M4 M5 M6 M7} {
   set_global_routing_layer_adjustment $layer $route_layer_adjustment
 }
-set_routing_layers -signal $route_min_layer-$route_max_layer -clock $clock_min_layer-$route_max_layer
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $clock_route_layers
 global_route -congestion_iterations $route_congestion_iterations \
   -congestion_report_file $report_dir/global_route_congestion.rpt -allow_congestion -verbose
 
@@ -114,6 +146,14 @@ report_tns >> $timing_report
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 >> $timing_report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+set sinks [all_registers -clock [get_clocks core_clk] -clock_pins]
+set arrivals [lmap pin $sinks {get_property $pin arrival_max_rise}]
+set latest [tcl::mathfunc::max {*}$arrivals]
+set earliest [tcl::mathfunc::min {*}$arrivals]
+set handle [open $timing_report a]
+puts $handle [format "core_clk insertion %.1f ps, skew %.1f ps over %d sinks" $latest [expr {$latest - $earliest}] [llength $sinks]]
+close $handle
+puts [format "flow: core_clk insertion %.1f ps, skew %.1f ps on global routes" $latest [expr {$latest - $earliest}]]
 puts [format "flow: setup WNS %.1f ps, hold WNS %.1f ps at SS on global routes" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 

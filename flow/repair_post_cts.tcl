@@ -1,6 +1,7 @@
 # Post-tree timing repair
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] settings_late.tcl]
 stage_start repair_post_cts
 open_stage $build_dir/5_1_cts.odb $repair_corners
 
@@ -48,50 +49,6 @@ repair_timing -hold -hold_margin $post_tree_hold_margin_ps -max_buffer_percent $
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-
-# Widen the root nets of the tree
-# The rule is assigned after repair rather than by the tree builder, because repair on nets
-# that carry a rule can stop with ODB-0445.
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set widths {}
-set spacings {}
-foreach layer [$tech getLayers] {
-  if {[$layer getRoutingLevel] == 0} {
-    continue
-  }
-  set dbu [$tech getDbUnitsPerMicron]
-  lappend widths [$layer getName] [expr {2.0 * [$layer getWidth] / $dbu}]
-  lappend spacings [$layer getName] [expr {2.0 * [$layer getSpacing] / $dbu}]
-}
-create_ndr -name $clock_root_ndr -width $widths -spacing $spacings
-if {[$block findNonDefaultRule $clock_root_ndr] eq "NULL"} {
-  error "flow: rule $clock_root_ndr was not created"
-}
-set root_nets {}
-foreach port {core_clk apb_clk} {
-  set level [list [[$block findBTerm $port] getNet]]
-  for {set depth 0} {$depth < $clock_root_ndr_levels} {incr depth} {
-    set next {}
-    foreach net $level {
-      lappend root_nets $net
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-          foreach output [[$iterm getInst] getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend next [$output getNet]
-            }
-          }
-        }
-      }
-    }
-    set level $next
-  }
-}
-foreach net $root_nets {
-  assign_ndr -ndr $clock_root_ndr -net [$net getName]
-}
-puts "flow: rule $clock_root_ndr on [llength $root_nets] root nets: [lmap net $root_nets {$net getName}]"
 
 global_connect
 check_supply_pins

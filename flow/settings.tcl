@@ -123,34 +123,3 @@ set mode_ports {scan_en test_mode}
 set tie_separation 5.0
 set repair_slew_margin 20
 set repair_cap_margin 20
-
-# Clock tree
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_sink_cluster_size 20
-set clock_sink_cluster_diameter 50
-set clock_root_ndr clock_root_2w2s
-set clock_root_ndr_levels 2
-set clock_macro_pin clk
-set clock_insertion_limit_ps 350
-set clock_skew_limit_ps 80
-
-# Post-tree repair
-set repair_corners {SS FF}
-set post_tree_setup_margin_ps 0
-
-# Repair with both corners loaded took over ten minutes without finishing its first 1,200 moves
-# at full TNS, so setup repair after the tree works on the worst endpoints only
-set post_tree_repair_tns_percent 0
-
-# The macros' 50 ps hold is in their Liberty, so the margin only covers the gap to sign-off's extraction
-set post_tree_hold_margin_ps 10
-set hold_buffer_percent 20
-
-# Global route
-set route_min_layer M2
-set route_max_layer M7
-set route_layer_adjustment 0.10
-set route_congestion_iterations 50
-set staging_columns 4
-set staging_macro_pattern {u_staging_buffer.*u_macro}

@@ -1,0 +1,83 @@
+# Flow settings from the clock tree on
+
+# Clock tree
+# core_clk gets a tree of its own: leaf buffers and clock gates for compact groups of
+# registers, three levels above them, a root at the middle of the sinks and repeaters from
+# the pin. The tree is in SLVT, which took about 50 ps off the insertion delay.
+set clock_leaf_sinks 24
+set clock_leaf_buffer BUFx16f_ASAP7_75t_SL
+set clock_gate_master ICGx4_ASAP7_75t_SL
+set clock_gate_sinks 16
+set clock_macro_pin clk
+set clock_macro_buffer BUFx16f_ASAP7_75t_SL
+set clock_macro_buffer_offset 3.0
+set clock_leaf_diameter 25.0
+set clock_levels {12 60.0 BUFx24_ASAP7_75t_SL 8 140.0 BUFx24_ASAP7_75t_SL 4 400.0 BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_repeater BUFx24_ASAP7_75t_SL
+set clock_repeater_spacing 400.0
+set clock_branch_limit 400.0
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_ndr clock_root_2w2s
+
+# Clock nets route on M6 and M7, and the upper levels at twice the width and spacing
+set clock_route_layers M6-M7
+set clock_wire_layer M6
+set clock_wide_nets {core_clk clknet_trunk_* clknet_root clknet_branch_* clknet_l3_* clknet_l2_*}
+set clock_insertion_limit_ps 350
+set clock_skew_limit_ps 80
+
+# Balancing swaps an early driver for a slower one, from the root level down
+set clock_skew_goal_ps 50
+set clock_balance_masters {
+  clkbuf_l2_* {
+    BUFx24_ASAP7_75t_SL {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    BUFx24_ASAP7_75t_L {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+  }
+  clkbuf_l1_* {
+    BUFx24_ASAP7_75t_SL {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    BUFx24_ASAP7_75t_L {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+  }
+  clkbuf_* {
+    BUFx16f_ASAP7_75t_SL {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+    BUFx16f_ASAP7_75t_L {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+  }
+  *u_icg* {
+    ICGx4_ASAP7_75t_SL {ICGx3_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx4_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx2_ASAP7_75t_L}
+    ICGx3_ASAP7_75t_L {ICGx2_ASAP7_75t_L ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_R ICGx1_ASAP7_75t_R}
+  }
+}
+
+# Post-tree repair
+set repair_corners {SS FF}
+set post_tree_setup_margin_ps 0
+
+# Repair with both corners loaded took over ten minutes without finishing its first 1,200 moves
+# at full TNS, so setup repair after the tree works on the worst endpoints only
+set post_tree_repair_tns_percent 0
+
+# The macros' 50 ps hold is in their Liberty, so the margin only covers the gap to sign-off's extraction
+set post_tree_hold_margin_ps 10
+set hold_buffer_percent 20
+
+# Global route
+set route_min_layer M2
+set route_max_layer M7
+set route_layer_adjustment 0.10
+set route_congestion_iterations 50
+set staging_columns 4
+set staging_macro_pattern {u_staging_buffer.*u_macro}
+
+# Detailed route
+set route_end_iteration 64
+set antenna_rounds 3
+
+# Fill and final views
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# Overrides for trial runs in a build folder of their own
+if {[info exists ::env(FLOW_TRIAL_SETTINGS)]} {
+  source $::env(FLOW_TRIAL_SETTINGS)
+}
