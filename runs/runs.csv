@@ -4,3 +4,4 @@ place_02_synchronizer_names,detailed placement,-3.3,-17.6,9.1,n/a,n/a,13186.5
 place_03_constant_nets,detailed placement,-3.5,-6.5,9.1,n/a,n/a,12851.6
 cts_01_first_tree,clock tree (before repair),-106.0,-72089.0,-92.0,n/a,n/a,n/a
 cts_02_repair_and_route,global route on the unrepaired tree,-141.1,-127034.2,-93.9,0,n/a,n/a
+cts_03_own_tree (trial t4),global route after own tree (before repair),-156.7,n/a,-28.9,0,n/a,n/a
