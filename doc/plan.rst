@@ -269,6 +269,47 @@ or valid is ANDed with its domain's synchronized reset. Clock gates are
 enable includes the reset, so that synchronous resets reach the registers
 behind it. Port slices are not gated.
 
+Clock tree
+----------
+
+core_clk enters at the south-west corner, far from the staging columns in the
+east, so the tree is built by the flow's own script rather than by the tree
+builder, whose binary levels and separate gate tree gave 473 ps of insertion
+(record ``cts_03_own_tree``). The tree has these levels, all in SLVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Drives
+   * - Pin repeater
+     - BUFx24
+     - the root, about 226 um away up the west side and across
+   * - Root
+     - BUFx24
+     - four third-level buffers, at the middle of the sinks
+   * - Levels 3, 2 and 1
+     - BUFx24
+     - at most 4, 8 and 12 loads within 400, 140 and 60 um
+   * - Leaves
+     - BUFx16f, ICGx4, BUFx16f
+     - at most 24 free registers, or 16 gated registers, within 25 um, or
+       one macro clock pin
+
+Each clock gate of the RTL is cloned by location into one copy for each
+compact group of its registers, so that a gate takes the place of a leaf
+buffer and its enable is timed against a clock only one level ahead of the
+registers. The copies share the gate's enable and test enable. Early subtrees
+are slowed by swapping their drivers for smaller or higher-threshold cells.
+Clock nets route on M6 and M7, and the nets from the pin to the second level
+are routed at twice the width and spacing. The budget is 350 ps of insertion
+and 80 ps of skew at SS over every register and macro clock pin. The
+placement estimate with M6 wires gives 356 ps and 52 ps, the estimate on
+global routes 319 ps and 55 ps; the extracted figure is in the README.
+
+apb_clk has its own small tree from the tree builder (81 registers).
+
 Floorplan
 ---------
 

@@ -103,16 +103,21 @@ $(FLOW_BUILD)/6_global_route.odb: $(FLOW_BUILD)/global_route.inputs
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_LOGS)/global_route.log flow/global_route.tcl
 
 # Detailed route, fill, final views and GDS
-.PHONY: detail_route finish gds
+.PHONY: repair_route detail_route finish gds
+repair_route: $(FLOW_BUILD)/6_1_repaired.odb
 detail_route: $(FLOW_BUILD)/7_routed.odb
 finish: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
 GDS_CELLS := $(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,L_220121a.gds R_220121a.gds SL_220121a.gds)
 
-$(FLOW_BUILD)/detail_route.inputs: $(FLOW_BUILD)/6_global_route.odb $(SDC_FILES) flow/detail_route.tcl $(FLOW_SETTINGS) $(LATE_SETTINGS)
+$(FLOW_BUILD)/repair_route.inputs: $(FLOW_BUILD)/6_global_route.odb $(SDC_FILES) flow/repair_route.tcl $(FLOW_SETTINGS) $(LATE_SETTINGS)
+$(FLOW_BUILD)/detail_route.inputs: $(FLOW_BUILD)/6_1_repaired.odb $(SDC_FILES) flow/detail_route.tcl $(FLOW_SETTINGS) $(LATE_SETTINGS)
 $(FLOW_BUILD)/finish.inputs: $(FLOW_BUILD)/7_routed.odb $(SDC_FILES) flow/finish.tcl $(FLOW_SETTINGS) $(LATE_SETTINGS)
 $(FLOW_BUILD)/gds.inputs: $(FLOW_BUILD)/final.def $(KIT_VIEWS) $(GDS_CELLS)
+
+$(FLOW_BUILD)/6_1_repaired.odb: $(FLOW_BUILD)/repair_route.inputs
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_LOGS)/repair_route.log flow/repair_route.tcl
 
 $(FLOW_BUILD)/7_routed.odb: $(FLOW_BUILD)/detail_route.inputs
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_LOGS)/detail_route.log flow/detail_route.tcl

@@ -60,6 +60,10 @@ set post_tree_repair_tns_percent 0
 set post_tree_hold_margin_ps 10
 set hold_buffer_percent 20
 
+# Repair on global routes
+set route_setup_margin_ps 10
+set route_repair_tns_percent 50
+
 # Global route
 set route_min_layer M2
 set route_max_layer M7

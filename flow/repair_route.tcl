@@ -1,0 +1,54 @@
+# Timing repair on global routes
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] settings_late.tcl]
+stage_start repair_route
+open_stage $build_dir/6_global_route.odb $repair_corners
+set ::clock_tree_built 1
+read_constraints $root_dir/constraints/func.sdc
+set_propagated_clock [all_clocks]
+foreach pattern $dont_use_cells {
+  set_dont_use [get_lib_cells */$pattern]
+}
+foreach layer {M2 M3 M4 M5 M6 M7} {
+  set_global_routing_layer_adjustment $layer $route_layer_adjustment
+}
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $clock_route_layers
+
+proc report_route_slack {label} {
+  global repair_corners report_dir
+  set handle [open $report_dir/repair_route_$label.rpt w]
+  foreach corner $repair_corners {
+    set scene [sta::find_scene $corner]
+    foreach {check side} {setup max hold min} {
+      set wns [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+      set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+      puts $handle [format "%s_%s_wns_ps %.1f" $check $corner $wns]
+      puts $handle [format "%s_%s_tns_ps %.1f" $check $corner $tns]
+    }
+  }
+  close $handle
+  puts "flow: slack $label"
+  puts [exec cat $report_dir/repair_route_$label.rpt]
+}
+
+# Repair with the wires of the global routes
+# Setup paths lose up to 45 ps to the tree's skew here, and each repair reroutes only the
+# nets that it touched.
+estimate_parasitics -global_routing
+report_route_slack before
+global_route -start_incremental
+repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns $route_repair_tns_percent \
+  -max_utilization $max_utilization_pct
+repair_timing -hold -hold_margin $post_tree_hold_margin_ps -max_buffer_percent $hold_buffer_percent \
+  -max_utilization $max_utilization_pct
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/repair_route_congestion.rpt
+global_connect
+check_supply_pins
+
+estimate_parasitics -global_routing
+report_route_slack after
+save_stage 6_1_repaired
+stage_end
