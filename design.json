@@ -59,6 +59,8 @@
       "tb/xcopy_tb_tests.sv",
       "tb/xcopy_tb_faults.sv",
       "tb/xcopy_tb_resets.sv",
+      "tb/xcopy_tb_races.sv",
+      "tb/xcopy_tb_edges.sv",
       "tb/xcopy_tb.sv"
     ],
     "inc": [],

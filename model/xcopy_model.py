@@ -77,6 +77,7 @@ class Record:
         self.codes = set(codes)
         self.info = info
         self.seg = seg
+        self.offered = None
 
 
 class TokenRow:
@@ -105,6 +106,7 @@ class ParamList:
         self.new_token = None
         self.faults = []
         self.last_offer = None
+        self.either = None
 
 
 class Engine:
@@ -133,6 +135,7 @@ class Engine:
         self.tokens = {}
         self.expected = []
         self.active = []
+        self.last_check = None
 
     def reg_write(self, addr, value):
         if addr == REG_COPY_LIMIT:
@@ -260,6 +263,10 @@ class Engine:
                 return
             entries.append(self.table[entry])
 
+        if sl == 0:
+            self.add_record(lst, 0, True, [GOOD], 0)
+            return
+
         # segment descriptors
         failed = False
         count = sl // 28
@@ -343,21 +350,30 @@ class Engine:
             self.add_record(lst, 0, True, [BAD_TOKEN], into=records)
             return
         lst.token = row
+
+        # a lookup after the user's last record is offered, or near the expiry, may go either way
         if row.user is not None:
-            self.add_record(lst, 0, True, [BAD_TOKEN], into=records)
-            return
+            if row.user.records and row.user.records[-1].offered is not None:
+                lst.either = "release"
+            else:
+                self.add_record(lst, 0, True, [BAD_TOKEN], into=records)
+                return
         state = self.token_state(row, lst.t_last, lst.t_last + 40)
         if state == 2:
-            self.error("list %d: expiry of token %08x too close to call" % (lst.uid, ident))
+            lst.either = "expiry"
+            state = 0
         if state != 0:
             del self.tokens[ident & 0x3F]
             self.add_record(lst, 0, True, [BAD_TOKEN], into=records)
             return
         size = sum(n for _, n in row.ranges)
         if offset > size or sum(n for _, n in ranges) > size - offset:
-            self.add_record(lst, 0, True, [TOKEN_SHORT], into=records)
+            codes = [TOKEN_SHORT, BAD_TOKEN] if lst.either else [TOKEN_SHORT]
+            lst.either = None
+            self.add_record(lst, 0, True, codes, into=records)
             return
-        row.user = lst
+        if lst.either != "release":
+            row.user = lst
         entry = self.table[lu]
 
         # one piece wherever either side's range ends
@@ -377,10 +393,11 @@ class Engine:
                 if skip == row.ranges[src][1]:
                     src += 1
                     skip = 0
+        codes = [GOOD, BAD_TOKEN] if lst.either else [GOOD]
         for i, (src_lba, dst_lba, count) in enumerate(pieces):
             seg = self.new_segment(lst, i, (row.drive, row.ns, src_lba), (entry["drive"], entry["ns"], dst_lba),
                                    count)
-            self.add_record(lst, i, i == len(pieces) - 1, [GOOD], count, seg, into=records)
+            self.add_record(lst, i, i == len(pieces) - 1, codes, count, seg, into=records)
         for fault in lst.faults:
             self.apply_fault(lst, *fault)
 
@@ -440,12 +457,52 @@ class Engine:
         self.error("command %s on drive %d namespace %d LBA %x matches no segment" % (op, drive, ns, lba))
 
     # status records
+    def offer(self, cycle):
+        if not self.expected:
+            self.error("status record offered at %d with none expected" % cycle)
+            return
+        if self.expected[0].offered is None:
+            self.expected[0].offered = cycle
+
+    def settle(self, rec, code):
+        """First record of a WRITE USING TOKEN planned both ways."""
+        lst = rec.lst
+        row = lst.token
+        why = lst.either
+        lst.either = None
+        if code != BAD_TOKEN:
+            for other in lst.records:
+                other.codes = {GOOD}
+            if why == "release":
+                if row.user is not None:
+                    self.error("list %d took its token while another list held it" % lst.uid)
+                row.user = lst
+            return
+        rec.codes = {BAD_TOKEN}
+        rec.last = True
+        rec.info = 0
+        rec.seg = None
+        self.expected = [r for r in self.expected if r.lst is not lst]
+        for seg in lst.segments:
+            if seg.reads or seg.writes or seg.copied:
+                self.error("list %d refused with BAD_TOKEN after it issued commands" % lst.uid)
+            if seg in self.active:
+                self.active.remove(seg)
+        lst.segments = []
+        lst.records = [rec]
+        if row.user is lst:
+            row.user = None
+        if why == "expiry" and self.tokens.get(row.ident & 0x3F) is row:
+            del self.tokens[row.ident & 0x3F]
+
     def status(self, cycle, word, last):
         if not self.expected:
             self.error("status record %016x with none expected" % word)
             return None
         rec = self.expected.pop(0)
         code = word & 0xF
+        if rec.lst.either and rec.index == 0:
+            self.settle(rec, code)
         text = "list %d index %d" % (rec.lst.ident, rec.index)
         if rec.lst.last_offer is None:
             rec.lst.last_offer = cycle
@@ -469,8 +526,6 @@ class Engine:
                 row.user = None
                 row.act_lo = cycle - 4
                 row.act_hi = cycle
-            else:
-                row.act_hi = max(row.act_hi, cycle)
         return rec
 
     def retire(self, seg, code):
@@ -500,6 +555,16 @@ class Engine:
             self.error("token %08x placed on a row with a live token" % ident)
         if self.last_token_id is not None and ident >> 6 == self.last_token_id >> 6:
             self.error("token %08x keeps the previous check value" % ident)
+        if self.last_check is None and ident >> 6 > 1:
+            self.error("first token after a core reset has check value %x" % (ident >> 6))
+        if self.last_check is not None and ident >> 6 != (self.last_check + 1) & 0x3FFFFFF:
+            self.error("token %08x does not follow check value %x" % (ident, self.last_check))
+        self.last_check = ident >> 6
+        for below in range(ident & 0x3F):
+            row_below = self.tokens.get(below)
+            if row_below is None or self.token_state(row_below, lst.t_last, cycle) == 1:
+                self.error("token %08x placed above the free row %d" % (ident, below))
+                break
         self.last_token_id = ident
         row.ident = ident
         row.act_lo = lst.t_last

@@ -111,6 +111,8 @@ module xcopy_tb;
   xcopy_tb_tests u_tests ();
   xcopy_tb_faults u_faults ();
   xcopy_tb_resets u_resets ();
+  xcopy_tb_races u_races ();
+  xcopy_tb_edges u_edges ();
 
   // run the test that the plusargs name
   bit started = 1'b0;

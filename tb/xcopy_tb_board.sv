@@ -53,6 +53,7 @@ package xcopy_tb_board;
     bit              stale_mode;
     int              stale_delay;
     int              early_hold;
+    bit              race_ok;
     longint          last_sq_stall;
     int              records_seen;
     int              lists_started;
@@ -64,6 +65,7 @@ package xcopy_tb_board;
     Token            tokens[int];
     logic [31:0]     last_token_id;
     bit              any_token_id;
+    bit              check_known;
 
     // drive memories: origin of each written block
     logic [95:0]     mem[longint unsigned];
@@ -252,6 +254,9 @@ package xcopy_tb_board;
       r = exp_q[0];
       code = data[3:0];
       r.t_offer = cycle;
+      log($sformatf("offer %0d", cycle));
+      if (r.lst.either_why != EITHER_NONE && !r.lst.either_done)
+        either_outcome(r, code);
       if (!r.code_mask[code] || data[7:4] != 0 || data[15:8] != r.lst.id[7:0] || data[31:16] != r.index[15:0]
           || last != r.last || (r.check_info && data[63:32] != r.info))
         fail($sformatf("status record %016h last %0d, expected list %0d index %0d code %s last %0d info %08h",
@@ -262,6 +267,56 @@ package xcopy_tb_board;
       if (r.lst.action == SA_POPULATE && code == GOOD)
         token_created(r.lst, data[63:32]);
       return r;
+    endfunction
+
+    // the first record of a WRITE USING TOKEN that was planned both ways settles it
+    function void either_outcome(Rec r, int code);
+      Lst l;
+      Token t;
+      l = r.lst;
+      t = l.token;
+      l.either_done = 1;
+      say($sformatf("list %0d: %s at the token's %s", l.id, code_name(code),
+                    (l.either_why == EITHER_EXPIRY) ? "expiry" : "release"));
+      if (code != BAD_TOKEN) begin
+        l.first_code = GOOD;
+        foreach (l.recs[i]) begin
+          l.recs[i].code_mask = 1 << GOOD;
+          l.recs[i].check_info = 1;
+        end
+        if (l.either_why == EITHER_RELEASE) begin
+          if (t.user != null)
+            fail($sformatf("list %0d took token %08h while list %0d still held it", l.id, t.id, t.user.id));
+          t.user = l;
+        end
+        return;
+      end
+
+      // refused: one record, no command, and an expired token is gone
+      l.first_code = BAD_TOKEN;
+      r.code_mask = 1 << BAD_TOKEN;
+      r.last = 1;
+      r.check_info = 1;
+      r.info = 0;
+      r.seg = null;
+      for (int i = exp_q.size() - 1; i > 0; i--)
+        if (exp_q[i].lst == l)
+          exp_q.delete(i);
+      foreach (l.segs[k]) begin
+        if (l.segs[k].pieces.size() > 0)
+          fail($sformatf("list %0d refused with BAD_TOKEN after it issued %0d commands", l.id,
+                         l.segs[k].pieces.size()));
+        foreach (active[i])
+          if (active[i] == l.segs[k]) begin
+            active.delete(i);
+            break;
+          end
+      end
+      l.segs.delete();
+      if (t.user == l)
+        t.user = null;
+      if (l.either_why == EITHER_EXPIRY && tokens.exists(t.row) && tokens[t.row] == t)
+        tokens.delete(t.row);
     endfunction
 
     // a segment's record must follow the end of every command it issued
@@ -318,9 +373,6 @@ package xcopy_tb_board;
         r.lst.token.user = null;
         r.lst.token.act_lo = r.t_offer - 4;
         r.lst.token.act_hi = cycle;
-      end else if (last && r.lst.token != null && r.lst.first_code != GOOD) begin
-        if (cycle > r.lst.token.act_hi)
-          r.lst.token.act_hi = cycle;
       end
     endfunction
 
@@ -338,6 +390,25 @@ package xcopy_tb_board;
         fail($sformatf("token %08h placed on row %0d, which holds a live token", id, row));
       if (any_token_id && id[31:6] == last_token_id[31:6])
         fail($sformatf("token %08h keeps the check value of the previous token", id));
+
+      // the check value counts up from 0 after a core reset
+      if (!check_known && id[31:6] > 1)
+        fail($sformatf("first token after a core reset has check value %0h", id[31:6]));
+      if (check_known && id[31:6] != 26'(last_token_id[31:6] + 1))
+        fail($sformatf("token %08h does not follow the check value of token %08h", id, last_token_id));
+      check_known = 1;
+
+      // the lowest free row, unless a row below is too close to call
+      for (int below = 0; below < row; below++) begin
+        bit free;
+        free = 1;
+        if (tokens.exists(below))
+          free = (token_state(tokens[below], l.t_last, cycle) == 1);
+        if (free) begin
+          fail($sformatf("token %08h placed on row %0d above the free row %0d", id, row, below));
+          break;
+        end
+      end
       any_token_id = 1;
       last_token_id = id;
       t.row = row;
@@ -446,6 +517,7 @@ package xcopy_tb_board;
       active.delete();
       owner.delete();
       tokens.delete();
+      check_known = 0;
       reset_registers();
       records_seen = 0;
       lists_started = 0;

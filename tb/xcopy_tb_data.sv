@@ -82,6 +82,11 @@ module xcopy_tb_data (
     return r;
   endfunction
 
+  // a held last beat waits for the cycle that the test gives it
+  function automatic bit held(RdPkt r);
+    return r.hold_last && rd_beat == r.beats - 1 && (r.last_due < 0 || board.cycle < r.last_due);
+  endfunction
+
   function automatic bit offer_now();
     if (board.rd_div > 1)
       return (board.cycle % board.rd_div) == 0;
@@ -95,8 +100,10 @@ module xcopy_tb_data (
         rd_cur = pop_due();
         rd_beat = 0;
       end
-      if (rd_cur != null && offer_now())
-        rd_offered = 1;
+      if (rd_cur != null) begin
+        if (!held(rd_cur) && offer_now())
+          rd_offered = 1;
+      end
     end
     drv_rd_tvalid <= rd_offered;
     if (rd_offered) begin

@@ -161,6 +161,12 @@ module xcopy_tb_drive (
     else if (!p.rd_ok)
       board.fail($sformatf("write with tag %02h after its read failed", cid[7:0]));
     board.check_late(p, cmd_offer, "write");
+
+    // a write granted before its list failed still comes, so the chunk was not abandoned after all
+    if (p.released && p.t_wr_cpl < 0) begin
+      p.released = 0;
+      p.t_end = -1;
+    end
     p.wr_cmd = 1;
     p.t_wr_issue = board.cycle;
     board.wr_cmd_q.push_back(cid[7:0]);
@@ -281,7 +287,8 @@ module xcopy_tb_drive (
       F_LONG:  count += board.between(1, 20);
       default: ;
     endcase
-    void'(board.make_pkt(p, cid[7:0], count, rd_due));
+    p.rd_pkt = board.make_pkt(p, cid[7:0], count, rd_due);
+    p.rd_pkt.hold_last = p.seg.plan_hold_last.exists(p.index);
     c = null;
     if (p.fault != F_RD_LATE)
       c = board.make_cpl(p, cid, p.fault == F_RD_ERR, cpl_due);
@@ -307,6 +314,10 @@ module xcopy_tb_drive (
       void'(board.make_pkt(null, cid[7:0] ^ 8'h80, 16, board.cycle + 2));
     if (p.extra[3])
       void'(board.make_cpl(null, cid | 16'h0100, 0, board.cycle + 1));
+    if (p.extra[6] && !p.is_copy && p.rd_pkt != null)
+      void'(board.make_pkt(null, cid[7:0], 16 * p.blocks, p.rd_pkt.due + 1));
+    if (p.extra[7] && p.is_copy)
+      void'(board.make_pkt(null, cid[7:0], 16, board.cycle + 2));
   endfunction
 
   // completions and packets that name nothing in flight

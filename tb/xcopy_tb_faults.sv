@@ -86,6 +86,7 @@ module xcopy_tb_faults;
     int live;
     xcopy_tb.u_tests.start();
     xcopy_tb.u_tests.quiet_ports();
+    xcopy_tb.u_races.token_races();
     xcopy_tb.u_apb.write(REG_TIMER_PRESCALE, 0);
     xcopy_tb.u_apb.write(REG_TOKEN_TIMEOUT, 40);
 
@@ -223,6 +224,8 @@ module xcopy_tb_faults;
       use_token((i + $urandom_range(1)) % 8, u, offset, dst);
       xcopy_tb.wait_idle();
     end
+
+    xcopy_tb.u_edges.token_rules();
 
     // walker against lists: create and use tokens at every phase of the tick
     check_tokens();
@@ -403,6 +406,9 @@ module xcopy_tb_faults;
     xcopy_tb.check_idle_counters();
     check_rate("stray completions");
     protocol_cases();
+    xcopy_tb.u_races.release_collisions();
+    xcopy_tb.u_edges.drained_packets();
+    xcopy_tb.u_edges.slot_faults();
   endtask
 
   function automatic Lst chunk_list(int src, int dst, int blocks, int fault = F_NONE);

@@ -25,6 +25,7 @@ module xcopy_tb_host (
   Rec         offered;
   bit         is_offered;
   Lst         partial;
+  Lst         open_list;
   longint     beats_taken;
 
   initial begin
@@ -50,7 +51,9 @@ module xcopy_tb_host (
       b = new;
       b.lst = l;
       b.index = k;
-      b.last = (k == count - 1);
+      b.end_of_list = (k == count - 1);
+      b.delay = (k == l.gap_beat) ? l.gap_cycles : 0;
+      b.last = b.end_of_list && !l.no_tlast;
       b.user = (k == 0) ? l.tuser : {1'b0, 31'($urandom)};
       b.data = {8{$urandom}};
       left = l.bytes.size() - 32 * k;
@@ -95,14 +98,19 @@ module xcopy_tb_host (
       board.log($sformatf("tail %0d %0d", board.cycle, tail_beats));
     end
     partial = null;
+    open_list = null;
     queue = rest;
     current = null;
   endfunction
 
   // offer beats, with gaps when asked
   always @(negedge core_clk) begin
-    if (current == null && queue.size() > 0 && !board.chance(board.host_gap_pct))
-      current = queue.pop_front();
+    if (current == null && queue.size() > 0) begin
+      if (queue[0].delay > 0)
+        queue[0].delay--;
+      else if (!board.chance(board.host_gap_pct))
+        current = queue.pop_front();
+    end
     host_cmd_tvalid <= (current != null);
     if (current != null) begin
       host_cmd_tdata <= current.data;
@@ -130,6 +138,12 @@ module xcopy_tb_host (
     if (l == null)
       return;
     partial = b.last ? null : l;
+
+    // a first beat ends a list that is still open
+    if (b.index == 0 && open_list != null) begin
+      list_end(open_list);
+      open_list = null;
+    end
     if (b.index == 0) begin
       l.t_first = board.cycle;
       board.lists_started++;
@@ -138,12 +152,17 @@ module xcopy_tb_host (
     foreach (l.segs[i])
       if (l.segs[i].desc_beat == b.index)
         l.segs[i].t_desc = board.cycle;
-    if (b.last) begin
-      l.t_last = board.cycle;
-      board.log($sformatf("end %0d %0d", l.uid, board.cycle));
-      if (l.token_list)
-        resolve_token(l);
-    end
+    if (b.last)
+      list_end(l);
+    else if (b.end_of_list)
+      open_list = l;
+  endfunction
+
+  function automatic void list_end(Lst l);
+    l.t_last = board.cycle;
+    board.log($sformatf("end %0d %0d", l.uid, board.cycle));
+    if (l.token_list)
+      resolve_token(l);
   endfunction
 
   // status ready

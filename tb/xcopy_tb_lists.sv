@@ -159,6 +159,12 @@ package xcopy_tb_lists;
       entry.push_back(e);
     end
 
+    // a list without segments gives one GOOD record
+    if (sl == 0) begin
+      void'(add_rec(l, null, 0, 1, 1 << GOOD, 1, 0));
+      return l;
+    end
+
     // segments
     failed = 0;
     for (int k = 0; k < sl / 28; k++) begin
@@ -347,15 +353,29 @@ package xcopy_tb_lists;
       return;
     end
     l.token = t;
+
+    // a lookup close to the user's last record or to the expiry may go either way
     if (t.user != null) begin
-      if (t.user.recs.size() > 0 && t.user.recs[t.user.recs.size() - 1].t_offer >= 0)
-        board.fail("bench: token release too close to call");
-      l.first_code = BAD_TOKEN;
-      return;
+      bit offered;
+      offered = 0;
+      if (t.user.recs.size() > 0)
+        offered = t.user.recs[t.user.recs.size() - 1].t_offer >= 0;
+      if (offered) begin
+        if (!board.race_ok)
+          board.fail("bench: token release too close to call");
+        l.either_why = EITHER_RELEASE;
+      end else begin
+        l.first_code = BAD_TOKEN;
+        return;
+      end
     end
     state = board.token_state(t, l.t_last, l.t_last + 40);
-    if (state == 2)
-      board.fail($sformatf("bench: expiry of token %08h too close to call", t.id));
+    if (state == 2) begin
+      if (!board.race_ok)
+        board.fail($sformatf("bench: expiry of token %08h too close to call", t.id));
+      l.either_why = EITHER_EXPIRY;
+      state = 0;
+    end
     if (state != 0) begin
       l.first_code = BAD_TOKEN;
       board.tokens.delete(t.row);
@@ -365,11 +385,14 @@ package xcopy_tb_lists;
     for (int i = 0; i < t.count; i++)
       size += t.len[i];
     if (l.offset > size || total > size - l.offset) begin
+      if (l.either_why != EITHER_NONE)
+        board.fail("bench: TOKEN_SHORT list planned both ways");
       l.first_code = TOKEN_SHORT;
       return;
     end
     l.first_code = GOOD;
-    t.user = l;
+    if (l.either_why != EITHER_RELEASE)
+      t.user = l;
 
     // cut the copy where either side's range ends
     src = 0;
@@ -416,7 +439,10 @@ package xcopy_tb_lists;
     end
     foreach (l.segs[i]) begin
       l.segs[i].last = (i == l.segs.size() - 1);
-      void'(add_rec(l, l.segs[i], i, l.segs[i].last, 1 << GOOD, 1, l.segs[i].info));
+      if (l.either_why != EITHER_NONE)
+        void'(add_rec(l, l.segs[i], i, l.segs[i].last, (1 << GOOD) | (1 << BAD_TOKEN), 0, l.segs[i].info));
+      else
+        void'(add_rec(l, l.segs[i], i, l.segs[i].last, 1 << GOOD, 1, l.segs[i].info));
     end
   endfunction
 

@@ -57,15 +57,23 @@ package xcopy_tb_pkg;
   localparam int X_WBIT      = 8;
   localparam int X_DUP_WR    = 16;
   localparam int X_DUP_LATE  = 32;
+  localparam int X_DUP_PKT   = 64;
+  localparam int X_COPY_PKT  = 128;
 
   // allowed code masks
   localparam int M_GOOD = 1 << GOOD;
+
+  // why a WRITE USING TOKEN may end either GOOD or BAD_TOKEN
+  localparam int EITHER_NONE    = 0;
+  localparam int EITHER_EXPIRY  = 1;
+  localparam int EITHER_RELEASE = 2;
 
   typedef byte unsigned bytes_t[$];
 
   typedef class Seg;
   typedef class Lst;
   typedef class Rec;
+  typedef class RdPkt;
 
   // one NVMe Copy or one staged chunk
   class Piece;
@@ -98,6 +106,7 @@ package xcopy_tb_pkg;
     longint          t_wr_cpl = -1;
     longint          t_wr_data = -1;
     longint          t_end = -1;
+    RdPkt            rd_pkt;
   endclass
 
   // one segment descriptor, or one piece of a WRITE USING TOKEN
@@ -126,6 +135,7 @@ package xcopy_tb_pkg;
     int              plan_rd_lat[int];
     int              plan_cpl_lat[int];
     int              plan_wr_lat[int];
+    bit              plan_hold_last[int];
     int              desc_beat = -1;
     longint          t_desc = -1;
     int              bound;
@@ -175,6 +185,11 @@ package xcopy_tb_pkg;
     int              fault_seg = -1;
     int              fault_piece;
     int              fault_kind;
+    int              either_why;
+    bit              either_done;
+    bit              no_tlast;
+    int              gap_beat = -1;
+    int              gap_cycles;
   endclass
 
   // expected status record
@@ -195,6 +210,8 @@ package xcopy_tb_pkg;
     logic [31:0]     keep;
     logic [31:0]     user;
     bit              last;
+    bit              end_of_list;
+    int              delay;
     int              index;
     Lst              lst;
   endclass
@@ -216,6 +233,8 @@ package xcopy_tb_pkg;
     longint          due;
     Piece            piece;
     bit              bogus;
+    bit              hold_last;
+    longint          last_due = -1;
   endclass
 
   // mix a 64-bit value (splitmix64 finalizer)

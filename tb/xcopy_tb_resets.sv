@@ -203,6 +203,8 @@ module xcopy_tb_resets;
       xcopy_tb.wait_core_up();
     end
 
+    xcopy_tb.u_edges.refusals();
+
     // APB reset at each cycle of a core register write
     board.say("APB reset across an access");
     for (int k = 0; k < 7; k++) begin

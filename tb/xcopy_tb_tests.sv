@@ -233,7 +233,9 @@ module xcopy_tb_tests;
     xcopy_tb.wait_idle();
     list_errors();
     fuzz_lists(16);
-    xcopy_tb.check_idle_counters(0);
+    xcopy_tb.u_edges.list_shapes();
+    xcopy_tb.u_edges.held_records();
+    xcopy_tb.check_idle_counters();
   endtask
 
   // lists of random shape, some with one fault in a field
@@ -256,7 +258,7 @@ module xcopy_tb_tests;
       end
       x.pad = ($urandom_range(3) == 0) ? $urandom_range(40, 1) : 0;
       case ($urandom_range(9))
-        0: x.cut = $urandom_range(16 + 32 * targets_count + 28 * x.segs.size() - 1);
+        0: x.cut = 4 * $urandom_range((16 + 32 * targets_count + 28 * x.segs.size()) / 4 - 1);
         1: x.segs[$urandom_range(x.segs.size() - 1)].kind = $urandom_range(255, 3);
         2: x.segs[$urandom_range(x.segs.size() - 1)].dst = targets_count + $urandom_range(3);
         3: x.target_kind[$urandom_range(targets_count - 1)] = 'hE0 + $urandom_range(3);

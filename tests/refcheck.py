@@ -16,7 +16,7 @@ PREFIX = "XCT "
 
 # keyword: number of fields after it
 FIELDS = {"run": 2, "reg": 2, "reset": 2, "list": 5, "end": 2, "tail": 2, "fault": 4,
-          "cmd": 7, "sts": 3, "data": 3, "done": 0}
+          "cmd": 7, "offer": 1, "sts": 3, "data": 3, "done": 0}
 
 
 def parse(path):
@@ -52,6 +52,8 @@ def convert(words):
         return int(rest[0]), int(rest[1]), int(rest[2]), int(rest[3], 16), bytes.fromhex(rest[4])
     if kind in ("end", "tail"):
         return int(rest[0]), int(rest[1])
+    if kind == "offer":
+        return (int(rest[0]),)
     if kind == "fault":
         return tuple(int(x) for x in rest)
     if kind == "cmd":
@@ -93,6 +95,8 @@ def check(path):
         elif kind == "cmd":
             _, drive, op, ns, lba, blocks, src = values
             engine.command(drive, op, ns, lba, blocks, src)
+        elif kind == "offer":
+            engine.offer(*values)
         elif kind == "sts":
             engine.status(*values)
             records += 1
