@@ -19,8 +19,8 @@ global_connect
 check_supply_pins
 
 # Route M2 to M7
-set route_arguments [list -bottom_routing_layer $route_min_layer -top_routing_layer $route_max_layer \
-  -output_drc $report_dir/detail_route_drc.rpt -output_maze $build_dir/detail_route_maze.log \
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $clock_route_layers
+set route_arguments [list -output_drc $report_dir/detail_route_drc.rpt -output_maze $build_dir/detail_route_maze.log \
   -droute_end_iter $route_end_iteration -verbose 1]
 detailed_route {*}$route_arguments
 

@@ -77,8 +77,13 @@ set route_end_iteration 64
 set antenna_rounds 3
 
 # Fill and final views
-set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Rows carry the threshold implant of their cells, so each flavour needs its own fill
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
 set rcx_rules $platform_dir/rcx_patterns.rules
 
 # Overrides for trial runs in a build folder of their own
