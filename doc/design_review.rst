@@ -6,7 +6,7 @@ cases through it: ordinary operation, limits and errors, resets and mode
 changes, and the budgets. Each finding below was shown by a failing case. The
 plan was changed as the table says, and each fix has a test or a run that
 covers it. Bench runs are named by their ``+test`` plusarg. A second review
-of the plan added the cases R2-1 to R2-4, and writing the specification added
+of the plan added the cases R2-1 to R2-6, and writing the specification added
 the cases marked S.
 
 .. list-table::
@@ -129,6 +129,25 @@ the cases marked S.
      - Release needs both the write completion and the last write beat at
        the pins, and the drive port accepts every write packet whole.
      - Bench ``errors``
+   * - R2-5
+     - Two tags of one failed segment released in one cycle (a write
+       completion and an abandoned chunk's last read beat) would leave the
+       segment's count one too high, and retirement would hang.
+     - high
+     - Already handled in the plan's tracker: at most one tag is released a
+       cycle, the completion first, and abandoned chunks wait in a queue of
+       releases. An assertion holds one release a cycle.
+     - Bench ``errors`` (offsets -4 to +4 cycles, and several chunks
+       abandoned while drv_sq_ready is low)
+   * - R2-6
+     - A token used by two lists at once, or looked up as the walker expires
+       it, could lose its protection and its row be reused.
+     - high
+     - Already handled: a token in use refuses a second list with BAD_TOKEN,
+       and the walker reads a row only where no lookup can follow before its
+       write-back.
+     - Bench ``tokens`` (second user refused, lookup swept cycle by cycle
+       across the expiry tick)
    * - S-1
      - A toggle pair between the clocks, reset on one side alone, gave a false
        transfer.
@@ -142,3 +161,12 @@ the cases marked S.
      - medium
      - Bit 8 of the command identifier marks a chunk's write.
      - Bench ``errors``
+   * - S-3
+     - A core register read waiting when a core reset of minimum length
+       began was performed after the reset and returned the reset value
+       without pslverr, because the APB side's synchronizer could miss the
+       reset.
+     - high
+     - The core side refuses a request that is already up when it leaves
+       reset, and the refusal travels with the acknowledge.
+     - Bench ``resets``

@@ -196,7 +196,9 @@ end of range lies past it is rejected. Every multi-byte list field is big
 endian, the token identifier too. On the last beat ``host_cmd_tkeep`` is read
 in groups of four bytes (bit 4k for bytes 4k to 4k+3), which is enough
 because every field ends on a four-byte boundary. A first beat that arrives
-while a list is still open ends that list as if tlast had come.
+while a list is still open ends that list as if tlast had come, and the open
+list's final beat is then taken whole, since its ``host_cmd_tkeep`` is read
+only with tlast.
 
 EXTENDED COPY
 ~~~~~~~~~~~~~
@@ -645,7 +647,9 @@ follows.
    * - Token row
      - Two WRITE USING TOKEN lists on one token
      - The second one is rejected with BAD_TOKEN while the first is in use
-       (from its lookup until its last record leaves).
+       (from its lookup until its last record leaves). A lookup in the
+       cycles while that last record is offered on ``host_sts`` but not yet
+       taken may find the token either in use or free.
    * - Tag or credit
      - A return and a new command
      - A tag or credit returned in one cycle is granted from the next.
