@@ -4,13 +4,13 @@ SHELL := /bin/bash
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: all bench model refcheck early picture clean
+.PHONY: all bench model refcheck early picture clean signoff check-power-sources
 
 all: place
 
 # bench and reference model
 bench:
-	signoff run signoff/xcopy_engine.toml --only lock,design,bench
+	signoff run signoff/xcopy_engine.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
 
 refcheck:
 	$(PYTHON) tests/refcheck.py --run-bench
@@ -20,10 +20,23 @@ model:
 	bash models/run.sh
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # constraints and taps on the globally placed design
 early: build/flow/4_1_global.odb
 	signoff run signoff/xcopy_engine.toml --early build/flow/4_1_global.odb
+
+# Sign-off: every stage to GDS, the project's own checks, then the sign-off command
+# Both parts run whatever the other gives, and the target fails if either does.
+signoff: $(FLOW_BUILD)/final.gds check-power-sources
+	status=0; \
+	$(MAKE) own-checks || status=1; \
+	signoff run signoff/xcopy_engine.toml || status=1; \
+	exit $$status
+
+# The feed points in the sign-off configuration are a committed copy of the grid stage's list
+check-power-sources: $(FLOW_BUILD)/3_pdn.odb
+	cmp $(FLOW_BUILD)/power_sources.toml signoff/power_sources.toml
 
 clean:
 	rm -rf build/*

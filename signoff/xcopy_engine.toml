@@ -1,5 +1,5 @@
 # Copy engine sign-off configuration
-include = "signoff/xcopy_engine.limits.toml"
+include = ["signoff/xcopy_engine.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
