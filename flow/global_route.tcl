@@ -42,8 +42,8 @@ if {![llength $wide_nets]} {
 }
 
 # Route signals on M2 to M7 and clocks on the upper layers
-foreach layer {M2 M3 M4 M5 M6 M7} {
-  set_global_routing_layer_adjustment $layer $route_layer_adjustment
+dict for {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $clock_route_layers
 global_route -congestion_iterations $route_congestion_iterations \

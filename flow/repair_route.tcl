@@ -10,8 +10,8 @@ set_propagated_clock [all_clocks]
 foreach pattern $dont_use_cells {
   set_dont_use [get_lib_cells */$pattern]
 }
-foreach layer {M2 M3 M4 M5 M6 M7} {
-  set_global_routing_layer_adjustment $layer $route_layer_adjustment
+dict for {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $clock_route_layers
 

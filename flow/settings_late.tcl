@@ -67,7 +67,10 @@ set route_repair_tns_percent 50
 # Global route
 set route_min_layer M2
 set route_max_layer M7
-set route_layer_adjustment 0.10
+
+# The router's capacity on M2 and M3 is cut hardest, because the detailed router met 60,325
+# violations after its first pass, most of them on M2 and M3, when every layer kept 90 %
+set route_layer_adjustments {M2 0.50 M3 0.40 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route_congestion_iterations 50
 set staging_columns 4
 set staging_macro_pattern {u_staging_buffer.*u_macro}
