@@ -5,3 +5,6 @@ place_03_constant_nets,detailed placement,-3.5,-6.5,9.1,n/a,n/a,12851.6
 cts_01_first_tree,clock tree (before repair),-106.0,-72089.0,-92.0,n/a,n/a,n/a
 cts_02_repair_and_route,global route on the unrepaired tree,-141.1,-127034.2,-93.9,0,n/a,n/a
 cts_03_own_tree (trial t4),global route after own tree (before repair),-156.7,n/a,-28.9,0,n/a,n/a
+place_04_register_refusal,detailed placement,-13.2,-77.8,15.7,n/a,n/a,12843.1
+cts_04_flow_tree,post-tree repair (placement estimates),-0.4,-0.4,7.5,n/a,n/a,n/a
+route_01_first_detail,global route repaired (global-route wires),-7.1,-24.4,6.4,0,60325 after first pass (stopped),n/a
