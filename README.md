@@ -11,70 +11,86 @@ macros.
 
 ![Placed layout](runs/placed.png)
 
-The picture is the placed design (run `place_03_constant_nets`): staging
+The picture is the placed design of an earlier run (`place_03_constant_nets`): staging
 macros in two column pairs in the east, the token table and segment queue
 macros on the north edge by the parser, and the M5, M6 and M7 grid.
 
-**The block is not signed off.** It has been taken through detailed
-placement. The clock tree, routing, GDS and the whole sign-off run are open.
+**The block is not signed off.** It has been taken through clock tree,
+post-tree repair, global route and repair on global routes. Detailed routing,
+GDS and the whole sign-off run are open.
 
 ## Targets and results
 
-Placement figures are from commit `3ef7c63`, whose RTL and flow the run `place_03_constant_nets` used. Bench figures are from the commit that added this table, through `make bench`.
+Figures name the run that made them; runs are recorded in `runs/` and listed
+in `runs/runs.csv`. Flow figures are from the RTL of commit `ce2e04d` and the
+flow of commit `f79c1e3`. Bench figures are from commit `9970220` through
+`signoff run --only lock,design,bench,coverage,mutants`, and CI passed on
+commit `c23c436`.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Setup, func, SS | slack >= 0 | -3.5 ps after placement, ideal clocks | run `place_03_constant_nets` |
-| Setup before routing | within 55 ps of met | -3.5 ps | run `place_03_constant_nets` |
-| Hold, both modes, SS and FF | slack >= 0 | not measured (no clock tree yet) | |
+| Setup, func, SS | slack >= 0 | -7.1 ps (TNS -24.4 ps) on global-route wires | run `route_01_first_detail` (repair on global routes) |
+| Hold, func, SS and FF | slack >= 0 | +9.9 ps SS, +6.4 ps FF on global-route wires | run `route_01_first_detail` |
 | Setup and hold, shift mode | slack >= 0 | not measured | |
-| SLVT share | at most 32 % | 0.05 % (44 cells) after placement | run `place_03_constant_nets` |
-| core_clk insertion delay | at most 350 ps | not built | |
-| core_clk skew | at most 80 ps | not built | |
+| SLVT share | at most 32 % | 0.1 % after placement; the clock tree adds about 1,000 SLVT cells | run `place_04_register_refusal` |
+| core_clk insertion delay | at most 350 ps | 319.8 ps on global routes (356.0 ps on placement estimates) | run `cts_04_flow_tree` |
+| core_clk skew | at most 80 ps | 55.5 ps on global routes | run `cts_04_flow_tree` |
 | Static IR drop per rail, feeds at M7 | at most 3 % | not run | |
 | Shapes above M7 in the GDS | 0 | no GDS yet | |
 | DRC and LVS on the derived kit | clean | not run | |
-| Utilization at the floorplan | 46 % | 45.7 % | run `place_03_constant_nets` |
+| Utilization at the floorplan | 46 % | 45.96 % | floorplan report, run `place_04_register_refusal` |
 | Staged copy rate | at least 30.0 B/cycle | 32.00 B/cycle | bench run `workload` |
 | Segment to first command | at most 10 cycles | 6 cycles | bench assertion |
-| Instances | about 50,000 (estimate) | 90,944 placed, IN_FLIGHT = 32 | run `place_03_constant_nets` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff --only ...,mutants` |
+| Coverage | 90 % of lines and branches | 99.76 % lines, 99.17 % branches | `signoff --only ...,coverage` |
+| Instances | about 50,000 (estimate) | 90,820 placed, IN_FLIGHT = 32 | run `place_04_register_refusal` |
 
 ## What is closed and what is open
 
 Closed:
 
 - The specification (`doc/interface.rst`), the plan (`doc/plan.rst`) and the
-  design review table (`doc/design_review.rst`).
+  design review table (`doc/design_review.rst`), with the second review's six
+  cases R2-1 to R2-6.
 - The protocol models: both Murphi models pass, and each of their ten
   negative runs fails as it should (`make model`, `doc/protocol_models.rst`).
 - The full RTL of every unit at full size, with all eleven macros behind
   their wrappers, IN_FLIGHT = 32.
-- The placed design at 1.111 ns: setup WNS -3.5 ps at SS with scan flip-flops,
-  clock gates, 5 % derates and 35 ps of uncertainty, against the allowed
-  -55 ps. The floorplan check and `signoff run --early` pass on the globally
-  placed database.
+- The bench: all ten runs pass, with coverage and mutants in CI (`make
+  bench`). `tests/refcheck.py` matches all ten transcripts against the
+  reference model and fails on its three hand-edited cases.
+- The clock tree: core_clk's tree is built by the flow's own script (gate
+  clones as leaves, three levels of BUFx24, clocks on M6 and M7). On global
+  routes it meets both tree targets (`runs/cts_03_own_tree.rst`,
+  `runs/cts_04_flow_tree.rst`).
+- The project's own checks are written and each is shown failing on a bad
+  input (`make own-checks-selftest`).
 
 Open:
 
-- Bench: 9 of 10 runs pass on the RTL through `signoff run --only
-  lock,design,bench`. The run `resets` fails on an RTL bug that stands in
-  `tb/pending`: a core register read that is waiting when `core_rst_n` falls
-  ends without `apb_pslverr` and returns the reset value, which breaks the
-  Resets table of the specification. Mutants and coverage are not in CI yet,
-  because the bench does not pass whole.
-- `tests/refcheck.py` checks bench transcripts against the reference model,
-  and fails on the hand-edited case `tests/cases/smoke_bad_status.xct`.
-- Size: the design is 90,944 placed instances against the estimate of about
-  50,000 (see the plan's Size section).
-- The clock tree, post-tree repair, routing, GDS, IR analysis and the whole
-  sign-off run (`make signoff`) are not done. A first clock tree missed both
-  tree targets (insertion 473 ps, skew 122 ps; `runs/cts_01_first_tree.rst`).
+- Detailed routing: the first attempt left 60,325 violations after its first
+  pass and was stopped (`runs/route_01_first_detail.rst`); it is being run
+  again with less of M2 and M3 given to the global router. Fill, the final
+  database, DEF, netlist, SPEF and GDS, and with them `make signoff` and the
+  own checks on the final layout, are not done.
+- The four-state reset simulation fails on the current netlist:
+  `host_sts_tlast` and `drv_wr_tlast` stay unknown after reset, because the
+  output slices' data registers have no reset. The fix (gating tlast with
+  tvalid at the two output slices) is an RTL change still to be made, and RTL
+  freeze is not declared until it is in and the flow has run again.
+- Four mutants survive (numbers 19, 25, 95 and 108 in the mutant run: a tracker
+  slot lookup bit, the register refusal's hold, a token-table LBA register
+  condition and a parser extract condition). The bench writer could not catch
+  them from the specification; they need better tests.
+- Three parser branches and `reset_sync`'s test-mode path are not covered.
 - The port ready and valid gates read the reset synchronizer's output flop,
-  which also drives the reset tree; repair rescued those paths at placement,
-  but they were the worst before repair (-83 ps).
-- The scan shift simulation, the four-state reset simulation and the
-  project's checks of SLVT share, insertion and skew, layers above M7 and
-  clock slew are not written yet.
+  which also drives the reset tree; repair rescued those paths at placement.
+- The own checks have run only on stand-in databases so far: scan shift
+  passed on a netlist of the placed design (8 chains, 16,617 flops), SLVT,
+  layers above M7, utilization and clock slew passed, the clock-tree check
+  failed on the old tree (473.2 ps), and the reset simulation failed as above.
+- The SDC sets no clock-path slew limit, so the clock slew check reports that
+  and passes.
 
 ## Layout of the repository
 
@@ -88,7 +104,7 @@ Open:
 | `models/` | Murphi models of the tag, credit and retirement protocol |
 | `constraints/` | SDC for the func and shift modes, in ps and fF |
 | `flow/` | Kit derivation, Yosys and OpenROAD scripts, one a stage, and `flow.mk` |
-| `scripts/` | Tool check and the floorplan and scan check |
+| `scripts/` | Tool check, the floorplan check and the project's own sign-off checks (`scripts/checks.mk`) |
 | `signoff/` | Sign-off configuration, the specification's locked limits, pending rows |
 | `doc/` | Plan, interface specification, design review, protocol models |
 | `runs/` | Run table, run records and the layout picture |
@@ -105,17 +121,21 @@ the scripts use and checks for the rest.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI: lock, design and bench through `signoff`, the flow through global placement with the floorplan check, and the early sign-off |
-| `make bench` | `signoff run signoff/xcopy_engine.toml --only lock,design,bench` (the test command) |
+| `bash .ci/run` | CI: lock, design, bench, coverage and mutants through `signoff`, the flow through global placement with the floorplan check, and the early sign-off |
+| `make bench` | `signoff run signoff/xcopy_engine.toml --only lock,design,bench,coverage,mutants` (the test command) |
 | `make model` | The two Murphi models and their negative runs (outside CI, about 8 minutes) |
 | `make place` | Kit, synthesis, floorplan, power grid, global placement, scan stitch, repair, detailed placement |
+| `make cts`, `make global_route`, `make repair_route`, `make detail_route` | Clock tree with post-tree repair, global route, repair on global routes, fill and detailed route |
+| `make gds` | Final database, DEF, netlist, SPEF and the GDS |
+| `make own-checks` | The project's own checks on the final layout; `make own-checks-selftest` shows each failing on a bad input |
+| `make signoff` | Everything through GDS, the own checks and `signoff run signoff/xcopy_engine.toml` |
 | `make ci-flow` | The flow through global placement and `scripts/check_floorplan.py` |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make picture` | `runs/placed.png` from the placed database |
 
-A CI run on a clean clone of commit `e1a7c27` with an empty HOME took
-18.5 minutes: bench 75 s, flow through global placement with the floorplan
-check 862 s, early sign-off 173 s.
+A CI run on a clean clone of commit `c23c436` with an empty HOME took
+27.6 minutes: bench with coverage and mutants 514 s, flow through global
+placement with the floorplan check 961 s, early sign-off 182 s.
 
 Build products go to `build/`. Each stage saves its database and reruns only
 when the content of its inputs changes.
