@@ -11,7 +11,7 @@ macros.
 
 ![Placed layout](runs/placed.png)
 
-The picture is the placed design of an earlier run (`place_03_constant_nets`): staging
+The picture is the placed design (run `place_04_register_refusal`): staging
 macros in two column pairs in the east, the token table and segment queue
 macros on the north edge by the parser, and the M5, M6 and M7 grid.
 
