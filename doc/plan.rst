@@ -310,12 +310,23 @@ global routes 319 ps and 55 ps; the extracted figure is in the README.
 
 apb_clk has its own small tree from the tree builder (81 registers).
 
+RTL freeze
+----------
+
+The RTL is frozen from the commit that gates the output tlast bits with tvalid,
+the last change that the first layout runs called for (the four-state reset
+simulation found ``host_sts_tlast`` and ``drv_wr_tlast`` unknown after reset).
+The outline that the 46 % utilization gives is a core of 279.072 x 199.26 um
+in a die of 281.232 x 201.42 um. From here on an RTL change needs a reason from
+a report, a review or a failing test.
+
 Floorplan
 ---------
 
 The outline is sized from the synthesized netlist with the scan flip-flops
 counted, since scan is swapped in at the floorplan. With IN_FLIGHT = 32 the
-first synthesis gives the following, from run ``place_03_constant_nets``.
+synthesis of the frozen RTL gives the following (floorplan stage on commit
+``ce2e04d`` and again with the output tlast gates; both give the same outline).
 
 .. list-table::
    :header-rows: 1
@@ -323,24 +334,26 @@ first synthesis gives the following, from run ``place_03_constant_nets``.
    * - Quantity
      - Value
    * - Standard cells, synthesis buffers removed
-     - 10,845.8 um\ :sup:`2`
-   * - Scan growth, 16,617 flip-flops x (0.3645 - 0.2916) um\ :sup:`2`
-     - 1,211.4 um\ :sup:`2`
+     - 10,832.6 um\ :sup:`2`
+   * - Scan growth, 16,619 flip-flops x (0.3645 - 0.2916) um\ :sup:`2`
+     - 1,211.5 um\ :sup:`2`
    * - Macros, 8 x 16.72 x 84.0 + 33.25 x 46.8 + 2 x 16.72 x 21.6
      - 13,514.2 um\ :sup:`2`
    * - Core at 46 % utilization
-     - 55,590 um\ :sup:`2`
-   * - Core height, sqrt(55,590 / 1.4) rounded up to whole row pairs
-     - 199.80 um
+     - 55,560 um\ :sup:`2`
+   * - Core height, sqrt(55,560 / 1.4) rounded up to whole row pairs
+     - 199.26 um
    * - Core width, 1.4 x height rounded up to 0.432 um (sites and M5 tracks)
-     - 279.936 um
+     - 279.072 um
    * - Die, with a 1.08 um margin
-     - 282.096 x 201.96 um
+     - 281.232 x 201.42 um
+   * - Utilization at the floorplan (cells, scan growth and macros over the core)
+     - 45.96 %
 
 The staging macros sit in the east as two column pairs, each column two
-macros flush with the core's north edge. The north macros span y = 116.88 to
-200.88 um and the south ones are flipped in y below them, so the read pins of
-a column meet at mid-height and a south band of 31.8 um stays free of macros.
+macros flush with the core's north edge. The north macros span y = 116.30 to
+200.30 um and the south ones are flipped in y below them, so the read pins of
+a column meet at mid-height and a south band of 31.2 um stays free of macros.
 
 .. list-table::
    :header-rows: 1
@@ -352,24 +365,24 @@ a column meet at mid-height and a south band of 31.8 um stays free of macros.
    * - 1
      - Bits 127:0 of banks 0 and 1
      - MY / R180
-     - 158.064
+     - 157.200
    * - 2
      - Bits 255:128 of banks 0 and 1
      - R0 / MX
-     - 192.820
+     - 191.956
    * - 3
      - Bits 127:0 of banks 2 and 3
      - MY / R180
-     - 209.540
+     - 208.676
    * - 4
      - Bits 255:128 of banks 2 and 3
      - R0 / MX
-     - 244.296
+     - 243.432
 
 Channel A lies between columns 1 and 2 and channel B between columns 3 and
 4, each 18.036 um (334 sites) wide, and a 20 um port strip runs along the
 east edge. Columns 2 and 3 abut back to back, with their pins facing the
-channels. The token table macro is on the north edge at x = 35.802 um, beside
+channels. The token table macro is on the north edge at x = 35.586 um, beside
 the parser, and the segment queue macros stand in a column against its east
 side. Pins are on M4 on the west (390) and east (927) edges and on M5 on the
 south edge (103, at 0.96 um pitch), each bus in bit order. ``core_clk`` is

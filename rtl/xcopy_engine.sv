@@ -110,6 +110,7 @@ module xcopy_engine
   // host status slice
   logic [63:0] status_data;
   logic        status_last;
+  logic        status_slice_last;
   logic        status_valid;
   logic        status_ready;
 
@@ -119,10 +120,13 @@ module xcopy_engine
     .in_data   ({status_last, status_data}),
     .in_valid  (status_valid),
     .in_ready  (status_ready),
-    .out_data  ({host_sts_tlast, host_sts_tdata}),
+    .out_data  ({status_slice_last, host_sts_tdata}),
     .out_valid (host_sts_tvalid),
     .out_ready (host_sts_tready)
   );
+
+  // The slice's data registers have no reset, so tlast is held low while no beat is offered
+  assign host_sts_tlast = status_slice_last & host_sts_tvalid;
 
   // submission slice
   logic [255:0] sq_data;
@@ -180,6 +184,7 @@ module xcopy_engine
   logic [255:0] write_data;
   logic [7:0]   write_tid;
   logic         write_last;
+  logic         write_slice_last;
   logic         write_valid;
   logic         write_ready;
 
@@ -189,10 +194,12 @@ module xcopy_engine
     .in_data   ({write_last, write_tid, write_data}),
     .in_valid  (write_valid),
     .in_ready  (write_ready),
-    .out_data  ({drv_wr_tlast, drv_wr_tid, drv_wr_tdata}),
+    .out_data  ({write_slice_last, drv_wr_tid, drv_wr_tdata}),
     .out_valid (drv_wr_tvalid),
     .out_ready (drv_wr_tready)
   );
+
+  assign drv_wr_tlast = write_slice_last & drv_wr_tvalid;
 
   // registers
   logic [15:0]                copy_limit;

@@ -64,7 +64,14 @@ Closed:
   routes it meets both tree targets (`runs/cts_03_own_tree.rst`,
   `runs/cts_04_flow_tree.rst`).
 - The project's own checks are written and each is shown failing on a bad
-  input (`make own-checks-selftest`).
+  input (`make own-checks-selftest`). The four-state reset simulation failed
+  on the earlier netlist (`host_sts_tlast` and `drv_wr_tlast` unknown after
+  reset) and passes on the synthesis of the frozen RTL.
+- RTL freeze: the RTL is frozen from the commit that gates the output tlast
+  bits with tvalid. The outline that 46 % utilization gives is a core of
+  279.072 x 199.26 um in a die of 281.232 x 201.42 um (45.96 % at the
+  floorplan). After the freeze an RTL change needs a reason from a report, a
+  review or a failing test.
 
 Open:
 
@@ -73,11 +80,8 @@ Open:
   again with less of M2 and M3 given to the global router. Fill, the final
   database, DEF, netlist, SPEF and GDS, and with them `make signoff` and the
   own checks on the final layout, are not done.
-- The four-state reset simulation fails on the current netlist:
-  `host_sts_tlast` and `drv_wr_tlast` stay unknown after reset, because the
-  output slices' data registers have no reset. The fix (gating tlast with
-  tvalid at the two output slices) is an RTL change still to be made, and RTL
-  freeze is not declared until it is in and the flow has run again.
+- The layout figures above come from the RTL before the output tlast gates.
+  The flow must run again on the frozen RTL; its outline is unchanged.
 - Four mutants survive (numbers 19, 25, 95 and 108 in the mutant run: a tracker
   slot lookup bit, the register refusal's hold, a token-table LBA register
   condition and a parser extract condition). The bench writer could not catch
@@ -87,8 +91,8 @@ Open:
   which also drives the reset tree; repair rescued those paths at placement.
 - The own checks have run only on stand-in databases so far: scan shift
   passed on a netlist of the placed design (8 chains, 16,617 flops), SLVT,
-  layers above M7, utilization and clock slew passed, the clock-tree check
-  failed on the old tree (473.2 ps), and the reset simulation failed as above.
+  layers above M7, utilization and clock slew passed, and the clock-tree check
+  failed on the old tree (473.2 ps).
 - The SDC sets no clock-path slew limit, so the clock slew check reports that
   and passes.
 
