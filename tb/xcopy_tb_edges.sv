@@ -333,4 +333,42 @@ module xcopy_tb_edges;
     xcopy_tb.standard_table();
   endtask
 
+  // Copies hold the low tags, so staged chunks run on tags above them
+  // and each chunk's completions must find its own slot.
+  task automatic high_tags();
+    int copies_held[3] = '{9, 17, 3};
+    int chunks_after[3] = '{4, 8, 6};
+    board.say("staged chunks on high tags");
+    xcopy_tb.u_tests.quiet_ports();
+    xcopy_tb.u_apb.write(REG_COPY_LIMIT, 0);
+    foreach (copies_held[round]) begin
+      Xcopy x;
+      Lst l;
+      int copies;
+      int chunks;
+      copies = copies_held[round];
+      chunks = chunks_after[round];
+      x = xcopy_tb.u_tests.targets('{4, 1, 3});
+      void'(x.seg(0, 0, copies, area(copies), area(copies)));
+      void'(x.seg(1, 2, 8 * chunks, area(8 * chunks), area(8 * chunks)));
+      l = plan_xcopy(x, list_id());
+      for (int i = 0; i < copies; i++)
+        l.segs[0].plan_cpl_lat[i] = 400 + 4 * i;
+      for (int i = 0; i < chunks; i++) begin
+        l.segs[1].plan_rd_lat[i] = 30 + 12 * (chunks - i);
+        l.segs[1].plan_cpl_lat[i] = 20 + 9 * i;
+      end
+      send(l);
+      xcopy_tb.wait_idle(5000);
+      if (board.errors > 0)
+        break;
+      if (l.segs[1].pieces.size() != chunks)
+        board.fail($sformatf("high tags: %0d of %0d chunks issued", l.segs[1].pieces.size(), chunks));
+      else
+        board.say($sformatf("%0d Copies held, chunks on tags %0d to %0d", copies,
+                            l.segs[1].pieces[0].tid % 128, l.segs[1].pieces[chunks - 1].tid % 128));
+    end
+    xcopy_tb.u_apb.write(REG_COPY_LIMIT, 32'h00FF);
+  endtask
+
 endmodule

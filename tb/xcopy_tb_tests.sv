@@ -386,6 +386,7 @@ module xcopy_tb_tests;
     l.segs[0].plan_wr_lat[0] = 150;
     send(l);
     xcopy_tb.wait_idle();
+    xcopy_tb.u_edges.high_tags();
 
     // random lists under back-pressure and input stalls
     board.say("random lists, busy ports");
