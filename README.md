@@ -41,7 +41,7 @@ commit `c23c436`.
 | Utilization at the floorplan | 46 % | 45.96 % | floorplan report, run `place_04_register_refusal` |
 | Staged copy rate | at least 30.0 B/cycle | 32.00 B/cycle | bench run `workload` |
 | Segment to first command | at most 10 cycles | 6 cycles | bench assertion |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff --only ...,mutants` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (commit `71d67d3`'s bench) | `signoff --only lock,design,bench,mutants` |
 | Coverage | 90 % of lines and branches | 99.76 % lines, 99.17 % branches | `signoff --only ...,coverage` |
 | Instances | about 50,000 (estimate) | 90,820 placed, IN_FLIGHT = 32 | run `place_04_register_refusal` |
 
@@ -82,10 +82,17 @@ Open:
   own checks on the final layout, are not done.
 - The layout figures above come from the RTL before the output tlast gates.
   The flow must run again on the frozen RTL; its outline is unchanged.
-- Four mutants survive (numbers 19, 25, 95 and 108 in the mutant run: a tracker
-  slot lookup bit, the register refusal's hold, a token-table LBA register
-  condition and a parser extract condition). The bench writer could not catch
-  them from the specification; they need better tests.
+- Three mutants survive (numbers 25, 95 and 108 of the mutant run). Reading
+  the RTL, each looks equivalent at the ports for stimulus that the
+  specification allows, but this is not proven and signoff's own proof did
+  not settle them: 25 holds the register refusal's outcome at 0, which only
+  shows for a core reset shorter than the 50 ns minimum, because the APB side
+  otherwise sees the reset and ends the access itself; 95 reloads a
+  token-table sum register in every state, where every extra load stores the
+  value the register already holds at its next use; 108 lets the parser take
+  a token list's discarded trailing beat one cycle earlier, a cycle that the
+  specification does not fix. Survivor 19 (a tracker slot lookup bit) is now
+  caught by staged chunks on high tags.
 - Three parser branches and `reset_sync`'s test-mode path are not covered.
 - The port ready and valid gates read the reset synchronizer's output flop,
   which also drives the reset tree; repair rescued those paths at placement.
