@@ -25,7 +25,7 @@ Figures name the run that made them; runs are recorded in `runs/` and listed
 in `runs/runs.csv`. Flow figures are from the RTL of commit `ce2e04d` and the
 flow of commit `f79c1e3`. Bench figures are from commit `9970220` through
 `signoff run --only lock,design,bench,coverage,mutants`, and CI passed on
-commit `c23c436`.
+commit `f4c13e4`.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
@@ -144,9 +144,9 @@ the scripts use and checks for the rest.
 | `make early` | `signoff run --early` on the globally placed database |
 | `make picture` | `runs/placed.png` from the placed database |
 
-A CI run on a clean clone of commit `c23c436` with an empty HOME took
-27.6 minutes: bench with coverage and mutants 514 s, flow through global
-placement with the floorplan check 961 s, early sign-off 182 s.
+A CI run on a clean clone of commit `f4c13e4` with an empty HOME took
+26.6 minutes: bench with coverage and mutants 557 s, flow through global
+placement with the floorplan check 850 s, early sign-off 189 s.
 
 Build products go to `build/`. Each stage saves its database and reruns only
 when the content of its inputs changes.
