@@ -33,5 +33,5 @@ they stand (candidates are the macro pins on M4 and the M5 macro grids). The
 route was still running when the session's landing ended it; pass 1 ran
 niced behind a CI run, so its time is not comparable. No routed database,
 GDS or sign-off run came out of it. This placement and tree come from the
-RTL before the output tlast gates (commit f4c13e4), so the next run starts
+RTL before the output tlast gates (added in commit f4c13e4), so the next run starts
 again from synthesis.
