@@ -23,15 +23,20 @@ The detailed router's passes on 8 threads:
      - 9,661
      - 23.4
    * - 2
-     - not finished (8,560 at 70 %)
+     - 8,338
+     - about 15, niced behind a CI run
+   * - 3
+     - not finished (6,539 at 50 %)
      - 
 
 After pass 1 the markers were mostly M2 end-of-line keep-outs (2,964) and M3
 spacing, which later passes normally clear, and 782 "Rect Only" markers on M5
 and 339 on M4, which do not fall from pass to pass and need a look at where
 they stand (candidates are the macro pins on M4 and the M5 macro grids). The
-route was still running when the session's landing ended it; pass 1 ran
-niced behind a CI run, so its time is not comparable. No routed database,
+route was still running when the session's landing ended it. Pass 2 fell
+only from 9,661 to 8,338, so at this rate the route would need many more
+passes; the persistent M4 and M5 markers are the first thing to read before
+the next run. No routed database,
 GDS or sign-off run came out of it. This placement and tree come from the
 RTL before the output tlast gates (added in commit f4c13e4), so the next run starts
 again from synthesis.

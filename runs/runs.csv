@@ -8,4 +8,4 @@ cts_03_own_tree (trial t4),global route after own tree (before repair),-156.7,n/
 place_04_register_refusal,detailed placement,-13.2,-77.8,15.7,n/a,n/a,12843.1
 cts_04_flow_tree,post-tree repair (placement estimates),-0.4,-0.4,7.5,n/a,n/a,n/a
 route_01_first_detail,global route repaired (global-route wires),-7.1,-24.4,6.4,0,60325 after first pass (stopped),n/a
-route_02_less_m2,detailed route pass 1 (stopped in pass 2),-5.8,-65.2,9.7,0,9661 after pass 1,n/a
+route_02_less_m2,detailed route (stopped in pass 3),-5.8,-65.2,9.7,0,8338 after pass 2,n/a
