@@ -76,8 +76,11 @@ Closed:
 Open:
 
 - Detailed routing: the first attempt left 60,325 violations after its first
-  pass and was stopped (`runs/route_01_first_detail.rst`); it is being run
-  again with less of M2 and M3 given to the global router. Fill, the final
+  pass and was stopped (`runs/route_01_first_detail.rst`). With less of M2 and
+  M3 given to the global router the second attempt went from 40,890 to 9,661
+  to 8,338 violations in three passes and was still running when this
+  session's landing ended it (`runs/route_02_less_m2.rst`); about 1,100
+  markers on M4 and M5 did not fall between passes. Fill, the final
   database, DEF, netlist, SPEF and GDS, and with them `make signoff` and the
   own checks on the final layout, are not done.
 - The layout figures above come from the RTL before the output tlast gates.
