@@ -53,7 +53,7 @@ add_pdn_connect -grid staging -layers {M5 M6}
 # Token table and segment queue: M5 over their M4 supply pins
 define_pdn_grid -name memories -macro -cells {fakeram7_64x256 fakeram7_128x64} -voltage_domains CORE \
   -orient {R0 MY MX R180} -halo [lrepeat 4 $macro_halo]
-add_straps memories M5 $m5_strap
+add_straps memories M5 $m5_macro_strap
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
@@ -119,7 +119,7 @@ foreach left [lsort -integer [dict keys $columns]] {
       }
     }
   }
-  set step [expr {double($right - $left) / $m7_staging_slots}]
+  set step [expr {double($right - $left) / max(1, $m7_staging_slots)}]
   foreach net_name $rails slot [lsearch -all $rails *] {
     set centre [expr {$left + round(($slot + 0.5) * $step)}]
     set clear 1

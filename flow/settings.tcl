@@ -83,14 +83,18 @@ set tap_distance 25
 # Power grid
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 2.7}
+
+# The token table and segment queue macros take their supply through M5 alone, and the solver
+# loads each at one point, so their M5 straps are wider
+set m5_macro_strap {width 0.408 spacing 0.072 pitch 5.4 offset 2.7}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 2.7}
 
 # M7 straps lie in groups of five under the bump columns of their rail, since a pad feeds only
 # the straps that it covers. A grid of one strap per rail every 12.96 um, where a pad covered one
 # or two, dropped 5.9 % on VDD and 5.6 % on VSS at SS.
 set m7_strap_width 0.416
-set m7_pad_offsets {-6.2 -3.1 0.0 3.1 6.2}
-set m7_staging_slots 5
+set m7_pad_offsets {-7.5 -5.0 -2.5 0.0 2.5 5.0 7.5}
+set m7_staging_slots 0
 set m7_staging_gap 1.5
 set m6_m7_cut_pitch {0.078 0.078}
 set strap_spacing 0.072
