@@ -100,8 +100,15 @@ set m6_m7_cut_pitch {0.078 0.078}
 set strap_spacing 0.072
 set strap_share_limit {M5 0.15 M6 0.20 M7 0.20}
 set bump_pitch 50.0
-set bump_offset 12.5
 set bump_pad 16.0
+
+# Place the VDD bump lattice 12.5 um in from the west edge and 24.5 um up from the south edge
+# From 12.5 um up, the last VDD row lay 37 um below the north edge, and the segment queue macro
+# there dropped 3.97 % on VDD at SS. From 24.5 um up each VDD row is within 26 um of an edge, and
+# the VSS rows, which then start 49.5 um up, face the port logic of the south edge with low
+# power density.
+set bump_offset_x 12.5
+set bump_offset_y 24.5
 
 # Scan
 set scan_chains 8
