@@ -43,6 +43,21 @@ report_corner_slack before
 set_clock_uncertainty -hold $macro_hold_uncertainty_ps \
   [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == $clock_macro_pin"]
 
+# Widen the hold margin at the first flop of each scan chain
+set chain_heads {}
+set handle [open $build_dir/scan_chains.txt]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^\d+ 0 \S+ (\S+)$} $line -> name]} {
+    lappend chain_heads [get_cells $name]
+  }
+}
+close $handle
+if {[llength $chain_heads] != $scan_chains} {
+  error "flow: found [llength $chain_heads] scan chain heads, expected $scan_chains"
+}
+set_clock_uncertainty -hold $scan_head_hold_uncertainty_ps \
+  [get_pins -of_objects $chain_heads -filter "name == $clock_register_pin"]
+
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin $post_tree_setup_margin_ps -repair_tns $post_tree_repair_tns_percent \
   -max_utilization $max_utilization_pct

@@ -36,6 +36,21 @@ proc report_route_slack {label} {
 set_clock_uncertainty -hold $macro_hold_uncertainty_ps \
   [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == $clock_macro_pin"]
 
+# Widen the hold margin at the first flop of each scan chain
+set chain_heads {}
+set handle [open $build_dir/scan_chains.txt]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^\d+ 0 \S+ (\S+)$} $line -> name]} {
+    lappend chain_heads [get_cells $name]
+  }
+}
+close $handle
+if {[llength $chain_heads] != $scan_chains} {
+  error "flow: found [llength $chain_heads] scan chain heads, expected $scan_chains"
+}
+set_clock_uncertainty -hold $scan_head_hold_uncertainty_ps \
+  [get_pins -of_objects $chain_heads -filter "name == $clock_register_pin"]
+
 # Repair with the wires of the global routes
 # Setup paths lose up to 45 ps to the tree's skew here, and each repair reroutes only the
 # nets that it touched.
@@ -57,6 +72,15 @@ repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns $route_rep
   -max_utilization $max_utilization_pct
 repair_timing -hold -hold_margin $post_tree_hold_margin_ps -max_buffer_percent $hold_buffer_percent \
   -max_utilization $max_utilization_pct
+
+# Repair slew again, since the setup and hold repairs load nets that the first pass left in margin
+# On route 5 two nets of 104 and 71 loads ended at 278 and 262 ps on global routes, over the
+# 256 ps that the margin allows, and at 328 and 326 ps once routed, over the 320 ps limit
+unset_case_analysis [get_ports $mode_ports]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
+  -max_utilization $max_utilization_pct
+set_case_analysis 0 [get_ports $mode_ports]
+report_route_slack second_electrical
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/repair_route_congestion.rpt

@@ -9,6 +9,7 @@ set clock_leaf_buffer BUFx16f_ASAP7_75t_SL
 set clock_gate_master ICGx4_ASAP7_75t_SL
 set clock_gate_sinks 16
 set clock_macro_pin clk
+set clock_register_pin CLK
 set clock_macro_buffer BUFx16f_ASAP7_75t_SL
 set clock_macro_buffer_offset 3.0
 set clock_leaf_diameter 25.0
@@ -66,6 +67,11 @@ set post_tree_repair_tns_percent 0
 # clock pins alone get more hold uncertainty for the repairs (the SDC's 8 ps and 17 ps more).
 set post_tree_hold_margin_ps 10
 set macro_hold_uncertainty_ps 25
+
+# The first flop of each scan chain sits far from its scan_in port, and the routed wire of that
+# path came out slower than on global routes: scan_in[3] ended 2.9 ps short at FF after a 10 ps
+# margin, so those eight clock pins get the macros' hold uncertainty for the repairs as well
+set scan_head_hold_uncertainty_ps 25
 set hold_buffer_percent 20
 
 # Repair on global routes
