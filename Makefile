@@ -28,7 +28,7 @@ early: build/flow/4_1_global.odb
 
 # Sign-off: every stage to GDS, the project's own checks, then the sign-off command
 # Both parts run whatever the other gives, and the target fails if either does.
-signoff: $(FLOW_BUILD)/final.gds check-power-sources
+signoff: $(FLOW_BUILD)/final.gds check-power-sources handoff
 	status=0; \
 	$(MAKE) own-checks || status=1; \
 	signoff run signoff/xcopy_engine.toml -j $(THREADS) || status=1; \

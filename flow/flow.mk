@@ -142,3 +142,16 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.inputs
 	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(KIT_DIR)/asap7_7m.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_LOGS)/gds.log
 	test -s $@
+
+# Hand-off views: the block abstract and a timing model for each corner, each corner in a run of its own
+.PHONY: handoff
+HANDOFF_VIEWS := $(FLOW_BUILD)/handoff/xcopy_engine.lef $(foreach corner,SS TT FF,$(FLOW_BUILD)/handoff/xcopy_engine_$(corner).lib)
+handoff: $(HANDOFF_VIEWS)
+
+$(FLOW_BUILD)/handoff.inputs: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(SDC_FILES) flow/handoff.tcl $(FLOW_SETTINGS) $(LATE_SETTINGS)
+
+$(FLOW_BUILD)/handoff/xcopy_engine.lef $(FLOW_BUILD)/handoff/xcopy_engine_SS.lib &: $(FLOW_BUILD)/handoff.inputs
+	$(FLOW_ENV) HANDOFF_CORNER=SS $(OPENROAD) -log $(FLOW_LOGS)/handoff_SS.log flow/handoff.tcl
+
+$(FLOW_BUILD)/handoff/xcopy_engine_%.lib: $(FLOW_BUILD)/handoff.inputs
+	$(FLOW_ENV) HANDOFF_CORNER=$* $(OPENROAD) -log $(FLOW_LOGS)/handoff_$*.log flow/handoff.tcl
