@@ -395,25 +395,32 @@ Power grid
 
 The grid has M1 and M2 rails, M5 straps (0.12 um at 5.4 um pitch), M6 straps
 (0.288 um at 5.4 um) and M7 straps of 0.416 um, with M5 macro grids over the
-macros' M4 supply pins. Power arrives at bumps on M7, each rail's on a 50 um
-grid with VSS offset 25 um in x and y, and each 16 um bump feeds every M7 strap
-of its rail that it covers, at the bump's centre line. Because a bump feeds
-nothing else, the M7 straps of each rail are grouped in fives, 3.1 um apart,
-under that rail's bump columns, and a few more stand over the staging columns
-between the groups. The track shares are 11.7 % of M5, 15.7 % of M6 and
-13.2 % of M7 over the core, and 17.2 to 18.0 % of M7 over the staging columns,
-against limits of 15, 20 and 20 %. The flow writes the feed points (120 VDD
-and 100 VSS) for the sign-off's IR analysis.
+macros' M4 supply pins (0.408 um straps over the token table and segment
+queue macros, which take their supply through M5 alone). Power arrives at
+bumps on M7, each rail's on a 50 um grid with VSS offset 25 um in x and y,
+and each 16 um bump feeds every M7 strap of its rail that it covers, at the
+bump's centre line. The VDD lattice starts 12.5 um in from the west edge and
+24.5 um up from the south edge, so VDD rows lie at 24.5 to 174.5 um and VSS
+rows at 49.5 to 199.5 um. Because a bump feeds nothing else, the M7 straps of
+each rail are grouped in sevens, 2.5 um apart, under that rail's bump
+columns. The track shares are 13.5 % of M5, 15.7 % of M6 and 16.4 % of M7
+over the core, and 10.3 to 18.0 % of M7 over the staging columns, against
+limits of 15, 20 and 20 %. The flow writes the feed points (168 VDD and 140
+VSS) for the sign-off's IR analysis.
 
 The limit is 3 % of 0.63 V at SS, which is 18.9 mV, shared out as 7 mV in the
 M6 and M7 mesh, 5 mV in M5 and the vias and 5 mV in the rails. The first grid
 had one M7 strap per rail every 12.96 um, so that a bump fed one or two
 straps, and it dropped 5.90 % on VDD and 5.64 % on VSS (run
-``route_04_frozen_rtl``). The sign-off's IR check on that layout with its M7
-straps regrouped (run ``ir_01_strap_groups``) gave 3.91 % on VDD and 2.84 % on
-VSS with groups of five. The VDD worst point is the north segment queue
-macro, 27 um north of the last VDD bump row, and the bump grid leaves the row
-nearest the north edge to VSS.
+``route_04_frozen_rtl``). Straps grouped in fives under the bumps gave
+3.97 % on VDD and 2.84 % on VSS on the routed layout of ``route_05_closure``,
+where the VDD worst point was the north segment queue macro on the north
+edge, 27 um north of the last VDD row (runs ``ir_01_strap_groups`` and
+``ir_02_bump_origin``). The present grid moves the lattice 12 um north, which
+leaves VSS a 49.5 um strip along the south edge, where the port logic draws
+little. Over the staging columns M7 is not raised above the core's share, as
+a first version of the plan had it, because the groups of seven already
+cover them and the staging columns stay well inside the limit.
 
 Size
 ----
