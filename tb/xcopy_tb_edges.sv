@@ -1,4 +1,4 @@
-// Copy engine tests: list shapes, back-pressure, drained packets and refused accesses
+// Copy engine tests: list shapes, partial keeps, back-pressure, drained packets and refused accesses
 `timescale 1ns/1ps
 
 module xcopy_tb_edges;
@@ -116,6 +116,146 @@ module xcopy_tb_edges;
     end
     xcopy_tb.wait_idle();
     board.host_gap_pct = 0;
+  endtask
+
+  // keep of a list's last beat as the host model drives it
+  function automatic logic [31:0] tail_keep(Lst l);
+    int left;
+    left = l.bytes.size() - 32 * ((l.bytes.size() - 1) / 32);
+    return ((left >= 32) ? 32'hFFFF_FFFF : (32'h1 << left) - 1) & ~l.keep_clear;
+  endfunction
+
+  // The first list is planned as if it ended at the start of its last four-byte group. That group's bytes
+  // stay on the bus with their keep bits set, all but the group's top bit, which alone decides.
+  task automatic keep_pair(Xcopy x, bit short_by_four, string what);
+    Lst early;
+    Lst whole;
+    bytes_t full;
+    int size;
+    full = x.build();
+    size = full.size();
+    x.cut = 4 * ((size - 1) / 4);
+    early = plan_xcopy(x, list_id());
+    x.cut = -1;
+    for (int i = early.bytes.size(); i < size; i++)
+      early.bytes.push_back(full[i]);
+    early.keep_clear = 32'h1 << ((4 * ((size - 1) / 4) + 3) % 32);
+
+    // BAD_LIST carries info 0
+    foreach (early.recs[i])
+      if (early.recs[i].code_mask == 1 << BAD_LIST) begin
+        early.recs[i].check_info = 1;
+        early.recs[i].info = 0;
+      end
+    if (short_by_four != (early.recs[early.recs.size() - 1].code_mask == 1 << BAD_LIST))
+      board.fail($sformatf("bench: %s planned with %s last", what,
+                           mask_names(early.recs[early.recs.size() - 1].code_mask)));
+    board.say($sformatf("%s: %0d bytes, last keep %08h, expect %s", what, size, tail_keep(early),
+                        mask_names(early.recs[early.recs.size() - 1].code_mask)));
+    send(early);
+    xcopy_tb.wait_idle();
+    if (!short_by_four)
+      return;
+
+    // send the same bytes with the group's top bit set
+    whole = plan_xcopy(x, list_id());
+    whole.bytes = early.bytes;
+    if (whole.recs[whole.recs.size() - 1].code_mask != 1 << GOOD)
+      board.fail($sformatf("bench: %s planned whole with %s last", what,
+                           mask_names(whole.recs[whole.recs.size() - 1].code_mask)));
+    board.say($sformatf("%s: last keep %08h, expect GOOD", what, tail_keep(whole)));
+    send(whole);
+    xcopy_tb.wait_idle();
+  endtask
+
+  // a token list whose last group is absent: one BAD_LIST record, no token made or used
+  function automatic void token_short(Lst l);
+    void'(l.recs.pop_back());
+    void'(add_rec(l, null, 0, 1, 1 << BAD_LIST, 1, 0));
+    l.token_list = 0;
+    l.keep_clear = 32'h1 << ((l.bytes.size() - 1) % 32);
+  endfunction
+
+  // last beats whose keep ends inside a four-byte group
+  task automatic partial_keeps();
+    Xcopy x;
+    Lst early;
+    Lst whole;
+    Token t;
+    longint unsigned lbas[$];
+    board.say("last beats that end inside a four-byte group");
+    xcopy_tb.u_tests.quiet_ports();
+
+    // header alone, inline data length cut
+    x = new;
+    keep_pair(x, 1, "header alone");
+
+    // one segment, destination LBA cut
+    x = xcopy_tb.u_tests.targets('{0, 1});
+    void'(x.seg(0, 1, 9, area(9), area(9)));
+    keep_pair(x, 1, "one segment");
+
+    // two segments, the first runs in either case
+    x = xcopy_tb.u_tests.targets('{2, 6});
+    void'(x.seg(0, 1, 5, area(5), area(5)));
+    void'(x.seg(1, 1, 12, area(12), area(12)));
+    keep_pair(x, 1, "two segments");
+
+    // three segments, the last beat holds one group
+    x = xcopy_tb.u_tests.targets('{0, 4});
+    void'(x.seg(0, 0, 3, area(3), area(3)));
+    void'(x.seg(1, 0, 10, area(10), area(10)));
+    void'(x.seg(0, 1, 4, area(4), area(4)));
+    keep_pair(x, 1, "three segments");
+
+    // four segments, the last beat is full
+    x = xcopy_tb.u_tests.targets('{5, 3});
+    void'(x.seg(0, 1, 2, area(2), area(2)));
+    void'(x.seg(1, 0, 8, area(8), area(8)));
+    void'(x.seg(1, 1, 6, area(6), area(6)));
+    void'(x.seg(0, 1, 11, area(11), area(11)));
+    keep_pair(x, 1, "four segments");
+
+    // the partial group lies past the lengths
+    x = xcopy_tb.u_tests.targets('{3, 7});
+    void'(x.seg(0, 1, 4, area(4), area(4)));
+    void'(x.seg(1, 0, 7, area(7), area(7)));
+    x.pad = 2;
+    keep_pair(x, 0, "two trailing bytes");
+
+    // POPULATE TOKEN, second range cut
+    lbas = '{area(3), area(5)};
+    early = xcopy_tb.u_faults.populate(1, lbas, '{3, 5});
+    token_short(early);
+    board.say($sformatf("POPULATE TOKEN: last keep %08h, expect BAD_LIST", tail_keep(early)));
+    send(early);
+    xcopy_tb.wait_idle();
+    whole = xcopy_tb.u_faults.populate(1, lbas, '{3, 5});
+    whole.bytes = early.bytes;
+    board.say($sformatf("POPULATE TOKEN: last keep %08h, expect GOOD", tail_keep(whole)));
+    send(whole);
+    xcopy_tb.wait_idle();
+    t = whole.new_token;
+    if (t == null || whole.first_code != GOOD) begin
+      board.fail("POPULATE TOKEN with its last group present made no token");
+      return;
+    end
+
+    // WRITE USING TOKEN, destination range cut
+    lbas = '{area(6)};
+    early = xcopy_tb.u_faults.wut(5, t.id, 1, lbas, '{6});
+    token_short(early);
+    board.say($sformatf("WRITE USING TOKEN: last keep %08h, expect BAD_LIST", tail_keep(early)));
+    send(early);
+    xcopy_tb.wait_idle();
+    whole = xcopy_tb.u_faults.wut(5, t.id, 1, lbas, '{6});
+    whole.bytes = early.bytes;
+    board.say($sformatf("WRITE USING TOKEN: last keep %08h, expect GOOD", tail_keep(whole)));
+    send(whole);
+    xcopy_tb.wait_idle();
+    if (whole.first_code != GOOD || whole.segs.size() != 2)
+      board.fail($sformatf("WRITE USING TOKEN with its last group present planned %0d pieces, first code %0d",
+                           whole.segs.size(), whole.first_code));
   endtask
 
   // a full segment queue and a full ring hold the token table's records back

@@ -58,6 +58,8 @@ module xcopy_tb_host (
       b.data = {8{$urandom}};
       left = l.bytes.size() - 32 * k;
       b.keep = (left >= 32) ? 32'hFFFF_FFFF : (32'h1 << left) - 1;
+      if (b.end_of_list)
+        b.keep &= ~l.keep_clear;
       for (int j = 0; j < 32 && j < left; j++)
         b.data[8 * j +: 8] = l.bytes[32 * k + j];
       queue.push_back(b);

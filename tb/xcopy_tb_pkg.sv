@@ -190,6 +190,7 @@ package xcopy_tb_pkg;
     bit              no_tlast;
     int              gap_beat = -1;
     int              gap_cycles;
+    logic [31:0]     keep_clear = 32'h0;
   endclass
 
   // expected status record

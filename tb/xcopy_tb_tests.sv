@@ -234,6 +234,7 @@ module xcopy_tb_tests;
     list_errors();
     fuzz_lists(16);
     xcopy_tb.u_edges.list_shapes();
+    xcopy_tb.u_edges.partial_keeps();
     xcopy_tb.u_edges.held_records();
     xcopy_tb.check_idle_counters();
   endtask
