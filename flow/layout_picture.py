@@ -21,6 +21,15 @@ view = lay.LayoutView()
 view.load_layout(def_file, options, True)
 view.max_hier()
 
+# Leave out the cell outlines and the obstructions, which hide the metal
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    name = properties.source.split(" ")[0]
+    if name.endswith(".OBS") or name == "OUTLINE":
+        properties.visible = False
+    layer.next()
+
 # Show cells, macros and metal, then write the picture
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
