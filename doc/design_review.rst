@@ -82,15 +82,17 @@ the cases marked S.
      - Sign-off ``ir`` at SS: 5.64 % on VSS and 5.90 % on VDD with one M7
        strap per rail every 12.96 um (run ``route_04_frozen_rtl``); with the
        straps in groups of five under the bumps VSS passes and VDD is 3.97 %
-       at the north segment queue macro (run ``route_05_closure``), so the
-       case stands open (trials in ``ir_01_strap_groups``)
+       at the north segment queue macro (run ``route_05_closure``); with
+       groups of seven, wider macro M5 straps and the bump lattice moved
+       north (trials in ``ir_01_strap_groups`` and ``ir_02_bump_origin``)
+       VDD is 2.54 % and VSS 2.55 % (run ``route_06_ir_slew_hold``)
    * - DR-10
      - A hand trunk with a gate per tracker entry missed the skew target.
      - high
      - The tree builder builds the whole tree, the tracker is gated in groups
        of eight, port slices are not gated.
-     - Own insertion and skew check on the routed layout: 314.6 ps and
-       61.4 ps at SS (run ``route_05_closure``). The tree is the flow's own
+     - Own insertion and skew check on the routed layout: 320.1 ps and
+       61.5 ps at SS (run ``route_06_ir_slew_hold``). The tree is the flow's own
        builder's, not the stock tree builder's (runs ``cts_03_own_tree``,
        ``cts_04_flow_tree``)
    * - DR-11

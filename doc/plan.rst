@@ -418,9 +418,11 @@ where the VDD worst point was the north segment queue macro on the north
 edge, 27 um north of the last VDD row (runs ``ir_01_strap_groups`` and
 ``ir_02_bump_origin``). The present grid moves the lattice 12 um north, which
 leaves VSS a 49.5 um strip along the south edge, where the port logic draws
-little. Over the staging columns M7 is not raised above the core's share, as
-a first version of the plan had it, because the groups of seven already
-cover them and the staging columns stay well inside the limit.
+little. On the routed layout of ``route_06_ir_slew_hold`` the sign-off gives
+2.54 % on VDD and 2.55 % on VSS. Over the staging columns M7 is not raised
+above the core's share, as a first version of the plan had it, because the
+groups of seven already cover them and the staging columns stay well inside
+the limit.
 
 Size
 ----

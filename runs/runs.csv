@@ -18,3 +18,6 @@ route_05_closure (first tree, stopped),clock tree repaired (placement estimates)
 route_05_closure (repair on global routes),global route repaired (global-route wires),-10.2,n/a,3.6,0,n/a,n/a
 route_05_closure (detailed route),detailed route (extracted; hold at FF),-20.7,-625.7,4.3,0,0,n/a
 route_05_closure (ECO swaps),ECO threshold swaps (extracted; hold at SS),6.2,0.0,11.3,0,0,n/a
+route_06_ir_slew_hold (repair on global routes),global route repaired (global-route wires; hold at FF),-10.5,-121.4,3.2,0,n/a,n/a
+route_06_ir_slew_hold (detailed route),detailed route (extracted; hold at FF),0.7,0.0,1.0,0,0,n/a
+route_06_ir_slew_hold (sign-off),whole sign-off run (worst of SS/TT/FF; hold at FF),0.7,0.0,1.0,0,0,13946.4
