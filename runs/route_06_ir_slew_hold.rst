@@ -101,9 +101,12 @@ In the make signoff run the same check on the same final netlist and RTL
 passed 7 of 7 items (16,802 of 17,044 next states proved, 0 differences in
 64 random runs). The database, netlist, SPEF, GDS and synthesis netlist of
 the two runs have the same checksums; the checkouts differ in the bench, the
-pending rows and documents. The cause is not found, and the item stands in
-signoff/pending. Runs of the rtl check alone on both checkouts were started
-to tell the two apart.
+pending rows and documents. Runs of the rtl check alone
+(``signoff run --only rtl -j 6``) from 79639bc on the same build and from
+the clean checkout of 1b4cbf5 both passed (597 s from 79639bc). The whole run
+of 40063c4 and a second whole run in the same checkout, which both failed
+it, ran while another whole run and CI shared the machine. The cause is not
+found, and the check stands open until one whole run passes it.
 
 While the run was going, the VDD voltage file of the ir check read 14.70 %
 after one of the check's solves, with the drop climbing north of the 74.5 um

@@ -19,12 +19,15 @@ under the bump columns and M6 (orange) over the staging columns.
 **The block is not signed off.** The whole sign-off run of commit `40063c4`
 on the routed layout of `route_06_ir_slew_hold` ended SIGNOFF FAIL: 27 checks
 pass, including setup, hold, slew, IR drop on both rails, DRC and LVS, and
-the rtl check fails (20 of 16,642 registers' next states differ from the RTL,
-with 4 RTL registers left without a partner). The same final netlist and RTL
-passed the rtl check (7 of 7 items) in the `make signoff` run of the clean
-checkout of `1b4cbf5`, whose checkout differs from `40063c4` in the bench,
-the pending rows and documents only. The cause is not found, and the item
-stands in `signoff/pending`.
+the rtl check failed (20 of 16,642 registers' next states differ from the
+RTL, with 4 RTL registers left without a partner). The rtl check passes on
+the same final netlist and RTL in every other run: the whole run of `make
+signoff` in a clean checkout of `1b4cbf5`, and runs of the check alone
+(`signoff run --only rtl`) from `79639bc` (597 s) and from that clean
+checkout. The two runs that failed it, the whole run above and a second
+whole run in the same checkout, ran while another whole run and CI shared
+the machine. No whole run has yet passed every check, so the next step is
+one `make signoff` with the machine to itself.
 
 ## Targets and results
 
@@ -52,7 +55,7 @@ figures.
 | DRC (the flow's KLayout deck, beyond stock blocks) | none | 0 markers in the rules that stock blocks keep (54,985 markers in rules that stock blocks break too are not judged) | sign-off `drc` |
 | LVS (GDS metal traced to every pin) | clean | clean | sign-off `lvs` |
 | Router check of the final database | no marker | 0 markers | sign-off `routing` |
-| Final netlist against the RTL | equal | not equal in the whole run of `40063c4`: 20 of 16,642 next states differ, 4 RTL registers without a partner (`u_staging_buffer.packet_slot_q[0]` to `[2]`, `u_desc_parser.held_code[2]`); equal in the `make signoff` run of `1b4cbf5` on the same netlist (16,802 of 17,044 next states proved, the rest over 64 random runs of 20,000 cycles) | sign-off `rtl` |
+| Final netlist against the RTL | equal | equal in the `make signoff` run of `1b4cbf5` and in runs of the check alone from `79639bc` and `1b4cbf5` (16,802 of 17,044 next states proved, the rest over 64 random runs of 20,000 cycles); not equal in the whole run of `40063c4` (20 of 16,642 next states differ, 4 RTL registers without a partner: `u_staging_buffer.packet_slot_q[0]` to `[2]`, `u_desc_parser.held_code[2]`) | sign-off `rtl` |
 | Scan chains | 8 chains shift | 8 chains, 16,601 flops, longest 2,361, each shifts with its inversion | own check `scan_shift` |
 | Four-state reset | no control output unknown | all 11 known after reset | own check `reset_x` |
 | Utilization at the floorplan | 46 % | 45.96 % at the floorplan, 47.6 % placed, 49.5 % final | own check `utilization` |
@@ -112,14 +115,12 @@ Closed:
 
 Open and weaknesses:
 
-- The rtl check: in the whole run of `40063c4` 20 of 16,642 registers' next
-  states differ from the RTL (`u_seg_queue.holding[235]`,
+- The rtl check failed in the whole run of `40063c4` (20 of 16,642
+  registers' next states differ from the RTL, `u_seg_queue.holding[235]`,
   `u_seg_queue.out_record[235]`, `u_staging_buffer.hold_row_q[5]` to `[7]`
-  and 15 more), and the check notes that every difference comes through 4
-  RTL registers that found no partner in the netlist. The same netlist and
-  RTL passed it in the `make signoff` run of `1b4cbf5`. Two runs of the check
-  alone were started on both checkouts to tell whether the checkout or the
-  run decides this; their results are not in this commit.
+  and 15 more, all through 4 RTL registers left without a partner) and
+  passed in every other run on the same netlist and RTL, as said above. Its
+  cause is not found; it stands open until one whole run passes it.
 - Setup at SS is met by 0.7 ps, and hold at FF by 1.0 ps: the layout has
   almost no margin at either corner.
 - The ECO stage's buffer repair is off: after it the detailed router reworks
