@@ -200,8 +200,9 @@ the scripts use and checks for the rest.
 | `make early` | `signoff run --early` on the globally placed database |
 | `make picture`, `make routed-picture` | `runs/placed.png` from the placed database, `runs/routed.png` from the final DEF |
 
-A CI run on a clean clone of commit `40063c4` with an empty HOME took 31.5
-minutes while a sign-off run shared the machine (`f57e4ff`: 28.8 minutes).
+A CI run on a clean clone of commit `79639bc` with an empty HOME took 25.8
+minutes: bench with coverage and mutants 505 s, flow through global placement
+with the floorplan check 836 s, early sign-off 210 s.
 
 Build products go to `build/`. Each stage saves its database and reruns only
 when the content of its inputs changes. Stages run on `THREADS` (8) threads,
