@@ -31,7 +31,7 @@ early: build/flow/4_1_global.odb
 signoff: $(FLOW_BUILD)/final.gds check-power-sources handoff
 	status=0; \
 	$(MAKE) own-checks || status=1; \
-	signoff run signoff/xcopy_engine.toml -j $(THREADS) || status=1; \
+	signoff run signoff/xcopy_engine.toml -j $(THREADS) --record || status=1; \
 	exit $$status
 
 # The feed points in the sign-off configuration are a committed copy of the grid stage's list

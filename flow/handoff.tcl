@@ -8,6 +8,7 @@ set corner $::env(HANDOFF_CORNER)
 stage_start handoff_$corner
 open_stage $build_dir/final.odb $corner
 set ::clock_tree_built 1
+set ::handoff_view 1
 read_constraints $root_dir/constraints/func.sdc
 set_propagated_clock [all_clocks]
 read_spef $build_dir/final.spef
