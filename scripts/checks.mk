@@ -80,3 +80,10 @@ own-checks-selftest:
 	$(OWN_PYTHON) tests/scripts/selftest.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
 	  --synth $(SYNTH_NETLIST) --odb $(FINAL_ODB) --spef-ss $(FINAL_SPEF_SS) --spef-tt $(FINAL_SPEF_TT) \
 	  --spef-ff $(FINAL_SPEF_FF) --work $(OWN_BUILD)/selftest
+
+# Hand-off timing models against the routed block at each corner, outside own-checks
+# The models are known to miss this check (see the README), so it stands alone.
+.PHONY: check-timing-model
+check-timing-model: handoff
+	$(OWN_PYTHON) scripts/check_timing_model.py $(FINAL_ODB) $(FINAL_SPEF_SS) $(FINAL_NETLIST) $(FLOW_BUILD)/handoff \
+	  --corners SS,TT,FF --report $(OWN_REPORTS)/timing_model.rpt

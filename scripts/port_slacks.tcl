@@ -1,0 +1,65 @@
+# Port slacks of the block or of its timing model
+
+source [file join [file dirname [info script]] .. flow load.tcl]
+
+set side $::env(CHECK_SIDE)
+set corner $::env(CHECK_CORNER)
+set out $::env(CHECK_OUT)
+set sdc $::env(CHECK_SDC)
+foreach path [list $sdc {*}$::env(CHECK_INPUTS)] {
+  if {![file exists $path]} {
+    error "port_slacks: missing $path"
+  }
+}
+
+# Load the routed block, or a parent that holds only the model
+read_libraries [list $corner]
+if {$side eq "flat"} {
+  read_db $::env(CHECK_DB)
+  read_spef $::env(CHECK_SPEF)
+} elseif {$side eq "model"} {
+  read_lef $tech_lef
+  read_lef $::env(CHECK_LEF)
+  read_liberty -corner $corner $::env(CHECK_MODEL)
+  read_verilog $::env(CHECK_PARENT)
+  link_design xcopy_engine_parent
+} else {
+  error "port_slacks: CHECK_SIDE is flat or model, not $side"
+}
+
+# Read the functional constraints as the views were written, without input drivers
+# The clock tree is not declared built, so port budgets count from the clock edge at the
+# block's pins, which the model also sees.
+set ::handoff_view 1
+read_constraints $sdc
+set_propagated_clock [all_clocks]
+
+# Write the worst setup and hold slack through each port bit
+proc worst_slack {direction port delay} {
+  set paths [find_timing_paths $direction $port -path_delay $delay -group_path_count 1]
+  if {![llength $paths]} {
+    return none
+  }
+  return [format %.2f [get_property [lindex $paths 0] slack]]
+}
+
+set handle [open $out w]
+set clock_ports [get_ports {core_clk apb_clk}]
+set count 0
+foreach port [all_inputs] {
+  if {[lsearch -exact $clock_ports $port] >= 0} {
+    continue
+  }
+  puts $handle [format "port %s input %s %s" [get_full_name $port] \
+    [worst_slack -from $port max] [worst_slack -from $port min]]
+  incr count
+}
+foreach port [all_outputs] {
+  puts $handle [format "port %s output %s %s" [get_full_name $port] \
+    [worst_slack -to $port max] [worst_slack -to $port min]]
+  incr count
+}
+puts $handle "ports $count"
+puts $handle "end"
+close $handle
+puts "port_slacks: wrote $count ports to $out"
