@@ -145,13 +145,29 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.inputs
 
 # Hand-off views: the block abstract and a timing model for each corner, each corner in a run of its own
 .PHONY: handoff
-HANDOFF_VIEWS := $(FLOW_BUILD)/handoff/xcopy_engine.lef $(foreach corner,SS TT FF,$(FLOW_BUILD)/handoff/xcopy_engine_$(corner).lib)
+HANDOFF_VIEWS := $(FLOW_BUILD)/handoff/xcopy_engine.lef \
+  $(foreach corner,SS TT FF,$(FLOW_BUILD)/handoff/xcopy_engine_$(corner).lib $(FLOW_BUILD)/handoff/xcopy_engine_$(corner)_min.lib)
 handoff: $(HANDOFF_VIEWS)
 
 $(FLOW_BUILD)/handoff.inputs: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(SDC_FILES) flow/handoff.tcl $(FLOW_SETTINGS) $(LATE_SETTINGS)
 
-$(FLOW_BUILD)/handoff/xcopy_engine.lef $(FLOW_BUILD)/handoff/xcopy_engine_SS.lib &: $(FLOW_BUILD)/handoff.inputs
+$(FLOW_BUILD)/handoff/xcopy_engine.lef $(FLOW_BUILD)/handoff/raw/xcopy_engine_SS.lib &: $(FLOW_BUILD)/handoff.inputs
 	$(FLOW_ENV) HANDOFF_CORNER=SS $(OPENROAD) -log $(FLOW_LOGS)/handoff_SS.log flow/handoff.tcl
 
-$(FLOW_BUILD)/handoff/xcopy_engine_%.lib: $(FLOW_BUILD)/handoff.inputs
+$(FLOW_BUILD)/handoff/raw/xcopy_engine_%.lib: $(FLOW_BUILD)/handoff.inputs
 	$(FLOW_ENV) HANDOFF_CORNER=$* $(OPENROAD) -log $(FLOW_LOGS)/handoff_$*.log flow/handoff.tcl
+
+# Each model gets the margins by which it reads better than the routed block at a port, and
+# an early view (_min) for the minimum delays and hold checks
+CALIBRATION_INPUTS := flow/calibrate_timing_model.py scripts/port_slacks.tcl scripts/check_timing_model.py scripts/checklib.py
+define calibration
+$$(FLOW_BUILD)/handoff/calibrate_$(1).inputs: $$(FLOW_BUILD)/handoff/raw/xcopy_engine_$(1).lib $$(FLOW_BUILD)/handoff/xcopy_engine.lef \
+  $$(FLOW_BUILD)/final.v $$(CALIBRATION_INPUTS)
+
+$$(FLOW_BUILD)/handoff/xcopy_engine_$(1).lib $$(FLOW_BUILD)/handoff/xcopy_engine_$(1)_min.lib &: $$(FLOW_BUILD)/handoff/calibrate_$(1).inputs
+	$$(FLOW_ENV) $$(FLOW_PYTHON) flow/calibrate_timing_model.py $$(FLOW_BUILD)/handoff/raw/xcopy_engine_$(1).lib \
+	  $$(FLOW_BUILD)/handoff/xcopy_engine_$(1).lib --corner $(1) --database $$(FLOW_BUILD)/final.odb \
+	  --spef $$(FLOW_BUILD)/final.spef --netlist $$(FLOW_BUILD)/final.v --abstract $$(FLOW_BUILD)/handoff/xcopy_engine.lef \
+	  --work $$(FLOW_BUILD)/handoff/calibrate_$(1) --threads $$(FLOW_THREADS)
+endef
+$(foreach corner,SS TT FF,$(eval $(call calibration,$(corner))))

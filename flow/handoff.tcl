@@ -12,12 +12,12 @@ set ::handoff_view 1
 read_constraints $root_dir/constraints/func.sdc
 set_propagated_clock [all_clocks]
 read_spef $build_dir/final.spef
-file mkdir $build_dir/handoff
+file mkdir $build_dir/handoff/raw
 
-# Write the timing model of the functional mode
+# Write the timing model of the functional mode, which calibrate_timing_model.py then corrects
 write_timing_model -library_name xcopy_engine_$corner -cell_name xcopy_engine \
-  $build_dir/handoff/xcopy_engine_$corner.lib
-puts "flow: wrote handoff/xcopy_engine_$corner.lib"
+  $build_dir/handoff/raw/xcopy_engine_$corner.lib
+puts "flow: wrote handoff/raw/xcopy_engine_$corner.lib"
 
 # Write the abstract once
 # Every layer that holds a shape is blocked over the whole block, so that the top level routes

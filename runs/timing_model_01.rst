@@ -36,8 +36,8 @@ drivers (``::handoff_view`` set, which skips ``set_driving_cell`` in
 
 The views are now written without drivers, because the parent brings its own.
 
-Port slacks, model against block
---------------------------------
+Port slacks, raw model against block
+------------------------------------
 
 ``scripts/check_timing_model.py`` times, in separate OpenROAD sessions at one
 corner each, the routed block (``final.odb``, ``final.spef``) and a generated
@@ -105,11 +105,61 @@ well. The outputs with the largest errors (105 to 175 ps at FF) are the ready
 and valid outputs and the tlast bits, which are gated with the synchronized
 reset.
 
-Outcome
--------
+Correction
+----------
 
-The check stays out of the own checks and fails. The integration notes give
-these figures and tell you to take sign-off timing, and hold at the block's
-outputs in any case, from flat timing with the netlist and SPEF. A corrected
-model (per-pin margins on the input arcs, and a separate minimum-delay view
-for the outputs) was not written.
+``flow/calibrate_timing_model.py`` now follows write_timing_model at each
+corner in ``make handoff``. It times the routed block once and the parent
+with the model in rounds, and adds each port's optimism to that port's arcs
+of the raw model: to the setup and hold constraints of an input, and to the
+clock-to-output tables of an output. Because one table per output can't
+hold both the slowest and the fastest path, it writes two views, the
+maximum view (``xcopy_engine_CORNER.lib``) with the slowest path and the
+minimum view (``xcopy_engine_CORNER_min.lib``) with the fastest, read with
+``read_liberty -max`` and ``-min``. A first try with the fast arc as a
+second timing group in the same view changed nothing: OpenSTA kept one arc
+and hold at ``host_sts_tlast`` still read 174.8 ps too well after three
+rounds. The parent derates the shifted arcs again, so the first round leaves
+5 % of each margin, and the rounds go on until no port reads more than
+0.5 ps better than the block.
+
+::
+
+   calibrate_timing_model: round 1: 2574 port slacks read better in the model, by up to 266.6 ps
+   calibrate_timing_model: round 2: 642 port slacks read better in the model, by up to 13.3 ps
+   calibrate_timing_model: round 3: 639 port slacks read better in the model, by up to 0.7 ps
+   calibrate_timing_model: round 4: 142 port slacks read better in the model, by up to 0.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Rounds
+     - Largest setup margin
+     - Largest hold margin
+   * - SS
+     - 4
+     - 30.1 ps
+     - 280.7 ps
+   * - TT
+     - 4
+     - 24.5 ps
+     - 218.8 ps
+   * - FF
+     - 3
+     - 21.7 ps
+     - 183.4 ps
+
+The correction and the check use the same constraints, so a pass of the check
+shows that the views carry the margins at the block's own port conditions.
+Each margin is one figure over its table, and nothing was checked at other
+loads or slews.
+
+``make check-timing-model`` on the corrected views (each corner also run
+alone, as ``--corners SS`` and so on):
+
+::
+
+   PASS check_timing_model: largest model minus block port slack: SS hold +0.0 ps, SS setup -0.0 ps (tolerance 10 ps)
+   PASS check_timing_model: largest model minus block port slack: TT hold +0.0 ps, TT setup -0.0 ps (tolerance 10 ps)
+   PASS check_timing_model: largest model minus block port slack: FF hold +0.4 ps, FF setup -0.0 ps (tolerance 10 ps)

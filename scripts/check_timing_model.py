@@ -80,8 +80,9 @@ def main(check):
     problems, figures = [], []
     for corner in options.corners.split(","):
         model = checklib.need_file(check, Path(options.models) / f"xcopy_engine_{corner}.lib", "timing model").resolve()
+        early = checklib.need_file(check, Path(options.models) / f"xcopy_engine_{corner}_min.lib", "early timing model").resolve()
         slacks = {}
-        for side, inputs in (("flat", [database, spef]), ("model", [model, abstract, parent])):
+        for side, inputs in (("flat", [database, spef]), ("model", [model, early, abstract, parent])):
             out = work / f"{side}_{corner}.txt"
             out.unlink(missing_ok=True)
             check.say(f"port slacks of the {side} view at {corner}")
@@ -91,7 +92,7 @@ def main(check):
                               env={"CHECK_SIDE": side, "CHECK_CORNER": corner, "CHECK_OUT": str(out),
                                    "CHECK_SDC": str(sdc), "CHECK_INPUTS": " ".join(map(str, inputs)),
                                    "CHECK_DB": str(database), "CHECK_SPEF": str(spef),
-                                   "CHECK_MODEL": str(model), "CHECK_LEF": str(abstract), "CHECK_PARENT": str(parent),
+                                   "CHECK_MODEL": str(model), "CHECK_MODEL_MIN": str(early), "CHECK_LEF": str(abstract), "CHECK_PARENT": str(parent),
                                    "FLOW_BUILD": str(work), "FLOW_THREADS": str(options.threads)})
             slacks[side] = read_slacks(check, out)
         flat, modelled = slacks["flat"], slacks["model"]

@@ -20,7 +20,13 @@ if {$side eq "flat"} {
 } elseif {$side eq "model"} {
   read_lef $tech_lef
   read_lef $::env(CHECK_LEF)
-  read_liberty -corner $corner $::env(CHECK_MODEL)
+  # An early view, where given, serves the minimum delays and the hold checks
+  if {[info exists ::env(CHECK_MODEL_MIN)] && $::env(CHECK_MODEL_MIN) ne ""} {
+    read_liberty -corner $corner -max $::env(CHECK_MODEL)
+    read_liberty -corner $corner -min $::env(CHECK_MODEL_MIN)
+  } else {
+    read_liberty -corner $corner $::env(CHECK_MODEL)
+  }
   read_verilog $::env(CHECK_PARENT)
   link_design xcopy_engine_parent
 } else {
@@ -35,12 +41,18 @@ read_constraints $sdc
 set_propagated_clock [all_clocks]
 
 # Write the worst setup and hold slack through each port bit
+# The pin's slack serves where it is positive. A port held by case analysis reads 0 there,
+# and an input that drives nothing reads minus its input delay, though neither has a path.
 proc worst_slack {direction port delay} {
-  set paths [find_timing_paths $direction $port -path_delay $delay -group_path_count 1]
-  if {![llength $paths]} {
-    return none
+  set slack [get_property $port [expr {$delay eq "max" ? "slack_max" : "slack_min"}]]
+  if {$slack eq "INF" || $slack <= 0.0 || ([info exists ::env(CHECK_PATHS)] && $::env(CHECK_PATHS))} {
+    set paths [find_timing_paths $direction $port -path_delay $delay -group_path_count 1]
+    if {![llength $paths]} {
+      return none
+    }
+    set slack [get_property [lindex $paths 0] slack]
   }
-  return [format %.2f [get_property [lindex $paths 0] slack]]
+  return [format %.2f $slack]
 }
 
 set handle [open $out w]
