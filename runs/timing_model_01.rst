@@ -155,8 +155,8 @@ shows that the views carry the margins at the block's own port conditions.
 Each margin is one figure over its table, and nothing was checked at other
 loads or slews.
 
-``make check-timing-model`` on the corrected views (each corner also run
-alone, as ``--corners SS`` and so on):
+``scripts/check_timing_model.py`` on the corrected views, one corner a run
+(``--corners SS`` and so on), on the same build:
 
 ::
 
