@@ -31,6 +31,17 @@ proc faster_twin {inst} {
   return [$twin getName]
 }
 
+# Find a database instance by its timing name
+# The database keeps the brackets of generate blocks escaped, and the timer does not.
+proc db_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
 set swapped [dict create]
 proc swap {inst} {
   global swapped
@@ -58,7 +69,7 @@ close $handle
 set slew_swaps 0
 foreach {line pin} $violations {
   lassign [split $pin /] inst_name term
-  set inst [$block findInst $inst_name]
+  set inst [db_inst $inst_name]
   if {$inst eq "NULL"} {
     error "flow: no instance for the slew violation at $pin"
   }
@@ -79,7 +90,7 @@ for {set round 1} {$round <= $eco_swap_rounds} {incr round} {
   set count 0
   foreach end $ends {
     foreach pin [[$end path] pins] {
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      set inst [db_inst [get_full_name [get_cells -of_objects $pin]]]
       if {$inst ne "NULL"} {
         incr count [swap $inst]
       }
