@@ -42,7 +42,7 @@ clean:
 	rm -rf build/*
 
 # layout picture of the placed design, committed as runs/placed.png
-PICTURE_LEFS := build/kit/asap7_tech_7m.lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+PICTURE_LEFS := $(abspath build/kit/asap7_tech_7m.lef) $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_64x256.lef fakeram7_128x64.lef)
 
 picture: build/flow/4_placed.odb flow/export_def.tcl flow/layout_picture.py
