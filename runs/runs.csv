@@ -21,3 +21,6 @@ route_05_closure (ECO swaps),ECO threshold swaps (extracted; hold at SS),6.2,0.0
 route_06_ir_slew_hold (repair on global routes),global route repaired (global-route wires; hold at FF),-10.5,-121.4,3.2,0,n/a,n/a
 route_06_ir_slew_hold (detailed route),detailed route (extracted; hold at FF),0.7,0.0,1.0,0,0,n/a
 route_06_ir_slew_hold (sign-off),whole sign-off run (worst of SS/TT/FF; hold at FF),0.7,0.0,1.0,0,0,13946.4
+route_07_clean_checkout (repair on global routes),global route repaired (global-route wires; hold at FF),-9.3,-94.6,4.2,0,n/a,n/a
+route_07_clean_checkout (ECO swaps),ECO threshold swaps (extracted; hold at FF before swaps),2.0,0.0,2.6,0,0,n/a
+route_07_clean_checkout (sign-off),whole sign-off run (worst of SS/TT/FF; hold at FF),2.0,0.0,1.3,0,0,13945.8
