@@ -23,7 +23,8 @@ the whole sign-off run, which ended SIGNOFF FAIL: 26 checks pass, including
 setup, hold, IR drop on both rails, DRC, LVS, mutants and coverage;
 electrical is open on a pending row (11 pins over the slew limit at FF, worst
 0.3257 ns against 0.32 ns, all on one 71-load net); and the rtl check failed
-in the same way as in earlier whole runs (20 of 16,642 registers' next
+as in the two whole runs after route 6, though it passed alone on the same
+build (20 of 16,642 registers' next
 states unmatched, through 4 RTL registers that the synthesis netlist does not
 hold by name). The rtl miss now stands as a pending row too, so the next
 whole run can end SIGNOFF OPEN; that run was not made.
