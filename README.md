@@ -222,9 +222,9 @@ the scripts use and checks for the rest.
 | `make early` | `signoff run --early` on the globally placed database |
 | `make picture`, `make routed-picture` | `runs/placed.png` from the placed database, `runs/routed.png` from the final DEF |
 
-A CI run on a clean clone of commit `5ef9964` with an empty HOME took 24.8
-minutes: bench with coverage and mutants 479 s, flow through global placement
-with the floorplan check 806 s, early sign-off 201 s.
+A CI run on a clean clone of commit `33ac37e` with an empty HOME took 24.2
+minutes: bench with coverage and mutants 463 s, flow through global placement
+with the floorplan check 769 s, early sign-off 217 s.
 
 Build products go to `build/`. Each stage saves its database and reruns only
 when the content of its inputs changes. Stages run on `THREADS` (8) threads,
