@@ -270,6 +270,7 @@ check_placement -verbose
 # Buffer the enables and test enables that now reach many gate copies
 estimate_parasitics -placement
 unset_case_analysis [get_ports $mode_ports]
+set_max_fanout $repair_max_fanout [current_design]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 read_constraints $root_dir/constraints/func.sdc
 set_propagated_clock [all_clocks]

@@ -64,6 +64,7 @@ global_route -start_incremental
 # Release the mode inputs for this repair, since a net held constant gets none: the scan enable
 # net of the register block's 135 clock gates (net19316) was left at 0.374 ns of slew at SS
 unset_case_analysis [get_ports $mode_ports]
+set_max_fanout $repair_max_fanout [current_design]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
   -max_utilization $max_utilization_pct
 set_case_analysis 0 [get_ports $mode_ports]
@@ -77,6 +78,7 @@ repair_timing -hold -hold_margin $post_tree_hold_margin_ps -max_buffer_percent $
 # On route 5 two nets of 104 and 71 loads ended at 278 and 262 ps on global routes, over the
 # 256 ps that the margin allows, and at 328 and 326 ps once routed, over the 320 ps limit
 unset_case_analysis [get_ports $mode_ports]
+set_max_fanout $repair_max_fanout [current_design]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
   -max_utilization $max_utilization_pct
 set_case_analysis 0 [get_ports $mode_ports]

@@ -136,4 +136,11 @@ set port_buffer BUFx2_ASAP7_75t_R
 set mode_ports {scan_en test_mode}
 set tie_separation 5.0
 set repair_slew_margin 20
+
+# Fanout bound for electrical repair, in the repair sessions only (the SDC sets none). Placement
+# buffers of 48 to 111 loads within 10 to 80 um were the only nets whose loads reached 256 ps of
+# slew at FF on route 7, and one of 71 loads (net14347, BUFx10 in SLVT) reached 0.3257 ns at
+# sign-off, over the 0.32 ns limit: a larger slew margin does not split them, since a BUFx10
+# already drives them, so every net gets at most 40 loads
+set repair_max_fanout 40
 set repair_cap_margin 20

@@ -31,9 +31,20 @@ memory_collect
 memory_map
 opt_clean
 
-# Synthesize each unit to generic gates; state machines are kept as written, since
-# recoding left 9 state flops unnamed (the parser's state and pointer, among others)
+# Keep every register of the RTL as a flop of its own through synthesis. Left free, the
+# merge of identical cells took registers with the same next state into one: the staging
+# buffer's packet_slot_q into read_done_slot (both load beat_slot every cycle), and the
+# parser's held_code[2] into held_code[0] (the status codes used have equal bits 0 and 2).
+# The sign-off comparison of the netlist with the RTL then found those RTL registers without
+# a partner by name, and its search for the merge did not always end in its time (route 7).
+# The mark is taken off after the generic synthesis, so that constant and unread flops are
+# still removed.
+setattr -set keep 1 -set xcopy_register 1 t:\$*dff*
 synth -top $design -nofsm -extra-map +/choices/kogge-stone.v
+setattr -unset keep a:xcopy_register
+setattr -unset xcopy_register a:xcopy_register
+opt_dff
+opt_clean
 tee -q -o $report_dir/synth_hierarchy.rpt stat -top $design
 
 # Summarize cells by unit
