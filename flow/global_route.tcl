@@ -10,6 +10,11 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
+# Mirror the cells of the post-tree placement for wire length, in this new session where the
+# result repeats (see flow/repair_post_cts.tcl)
+optimize_mirroring
+check_placement -verbose
+
 # Space the upper nets of the clock tree on the clock layers
 # The rule is assigned only now, because repair on nets that carry a rule can stop with ODB-0445.
 # It doubles the spacing on the clock layers only, at the default width: with twice the width on

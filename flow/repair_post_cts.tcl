@@ -65,8 +65,12 @@ repair_timing -hold -hold_margin $post_tree_hold_margin_ps -max_buffer_percent $
   -max_utilization $max_utilization_pct
 
 # Legalize and check
+# Mirroring waits for the global route stage: in this session, after the repairs, it did not
+# repeat. Two runs of this stage on the same database at 4 threads had equal databases after
+# detailed placement and mirrored 44,470 and 44,469 cells, and from there the layouts differed;
+# in a session of its own on the same legal database it mirrored 44,470 cells at 1 and at 4
+# threads, with equal databases each time.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 global_connect
