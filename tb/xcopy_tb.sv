@@ -15,6 +15,7 @@ module xcopy_tb;
   logic         apb_clk = 0;
   logic         core_rst_n = 1;
   logic         apb_rst_n = 1;
+  logic         test_mode = 0;
 
   logic [255:0] host_cmd_tdata;
   logic [31:0]  host_cmd_tkeep;
@@ -78,7 +79,7 @@ module xcopy_tb;
     .drv_rd_tdata, .drv_rd_tid, .drv_rd_tlast, .drv_rd_tvalid, .drv_rd_tready,
     .drv_wr_tdata, .drv_wr_tid, .drv_wr_tlast, .drv_wr_tvalid, .drv_wr_tready,
     .apb_psel, .apb_penable, .apb_pwrite, .apb_paddr, .apb_pwdata, .apb_prdata, .apb_pready, .apb_pslverr,
-    .scan_en(1'b0), .test_mode(1'b0), .scan_in(8'h00), .scan_out
+    .scan_en(1'b0), .test_mode, .scan_in(8'h00), .scan_out
   );
 
   xcopy_tb_host u_host (
@@ -102,7 +103,7 @@ module xcopy_tb;
   );
 
   xcopy_tb_checks u_checks (
-    .core_clk, .core_rst_n, .apb_clk, .apb_rst_n, .host_cmd_tready,
+    .core_clk, .core_rst_n, .apb_clk, .apb_rst_n, .test_mode, .host_cmd_tready,
     .host_sts_tdata, .host_sts_tlast, .host_sts_tvalid, .host_sts_tready,
     .drv_sq_data, .drv_sq_drive, .drv_sq_last, .drv_sq_valid, .drv_sq_ready, .drv_cq_ready, .drv_rd_tready,
     .drv_wr_tdata, .drv_wr_tid, .drv_wr_tlast, .drv_wr_tvalid, .drv_wr_tready, .apb_pready

@@ -6,6 +6,7 @@ module xcopy_tb_checks (
   input logic         core_rst_n,
   input logic         apb_clk,
   input logic         apb_rst_n,
+  input logic         test_mode,
   input logic         host_cmd_tready,
   input logic [63:0]  host_sts_tdata,
   input logic         host_sts_tlast,
@@ -54,8 +55,9 @@ module xcopy_tb_checks (
     apb_up = apb_rst_n ? apb_up + 1 : 0;
 
   // no handshake from a reset's assertion until two cycles after its release
+  // Allow no synchronizer cycles while test_mode is high, because the pins then drive the resets directly.
   always @(posedge core_clk)
-    if (armed && core_up <= 2) begin
+    if (armed && core_up <= (test_mode ? 0 : 2)) begin
       if (host_cmd_tready || host_sts_tvalid || drv_sq_valid || drv_cq_ready || drv_rd_tready || drv_wr_tvalid)
         board.fail($sformatf("port ready or valid high in core reset: cmd %0d sts %0d sq %0d cq %0d rd %0d wr %0d",
                              host_cmd_tready, host_sts_tvalid, drv_sq_valid, drv_cq_ready, drv_rd_tready,
@@ -68,7 +70,7 @@ module xcopy_tb_checks (
     end
 
   always @(posedge apb_clk)
-    if (armed && apb_up <= 2 && apb_pready)
+    if (armed && apb_up <= (test_mode ? 0 : 2) && apb_pready)
       board.fail("apb_pready high in APB reset");
 
   // ports come up after reset; completions are taken in every cycle

@@ -118,6 +118,122 @@ module xcopy_tb_edges;
     board.host_gap_pct = 0;
   endtask
 
+  // one BAD_LIST record, index 0, last, info 0, in place of the list's own records
+  function automatic void bad_list_only(Lst l);
+    l.recs.delete();
+    void'(add_rec(l, null, 0, 1, 1 << BAD_LIST, 1, 0));
+    l.token_list = 0;
+  endfunction
+
+  // Copy and staged segments in turn
+  function automatic Lst well_formed(int n);
+    return xcopy_tb.u_tests.one_segment(n % 8, (5 * n) % 8, 1 + n % 3);
+  endfunction
+
+  task automatic check_parsed(Lst lists[$], string what);
+    foreach (lists[i])
+      if (lists[i].recs.size() == 0 || lists[i].recs[lists[i].recs.size() - 1].t_offer < 0)
+        board.fail($sformatf("%s: list %0d, sent after a bad list, gave no last record", what, lists[i].id));
+  endtask
+
+  function automatic void range_length(Lst l, int value);
+    int at;
+    at = (l.action == SA_POPULATE) ? 14 : 46;
+    l.bytes[at] = 8'(value >> 8);
+    l.bytes[at + 1] = 8'(value);
+  endfunction
+
+  // token lists with a bad range length or cut short, and cut headers, each followed by a list that must run
+  task automatic token_list_cuts();
+    Token t;
+    Lst l;
+    Lst after[$];
+    int lengths[7] = '{1, 8, 15, 20, 24, 40, 'hFFF8};
+    int n;
+    xcopy_tb.u_tests.quiet_ports();
+    xcopy_tb.u_faults.make_token(6, '{7, 5}, 'hFFFF, t);
+    n = 0;
+
+    // range lengths that are no multiple of 16, some with a logical unit not valid or bytes past the ranges
+    board.say("token range lengths that are no multiple of 16");
+    foreach (lengths[i])
+      for (int kind = 0; kind < 2; kind++) begin
+        int lu;
+        lu = (i % 3 == 2) ? 14 : (i + kind) % 8;
+        if (kind == 0)
+          l = xcopy_tb.u_faults.populate(lu, '{area(2), area(3)}, '{2, 3});
+        else
+          l = xcopy_tb.u_faults.wut(lu, t.id, 1, '{area(2), area(3)}, '{2, 3});
+        range_length(l, lengths[i]);
+        if (i % 2)
+          for (int j = 0; j < 36; j++)
+            l.bytes.push_back(8'($urandom));
+        bad_list_only(l);
+        send(l);
+        l = well_formed(n++);
+        send(l);
+        after.push_back(l);
+      end
+    xcopy_tb.wait_idle();
+    check_parsed(after, "range length");
+
+    // Cut in the header, at the range length and inside the ranges. A wait comes before some last beats,
+    // and a cut on a beat boundary ends the list at the next first beat, which comes late, instead of tlast.
+    board.say("token lists and headers cut short");
+    after.delete();
+    for (int cut = 4; cut < 80; cut += 4)
+      for (int kind = 0; kind < 3; kind++) begin
+        if ((kind == 0 && cut >= 48) || (kind == 2 && cut >= 16))
+          continue;
+        if (kind == 0) begin
+          l = xcopy_tb.u_faults.populate(cut % 8, '{area(2), area(3)}, '{2, 3});
+        end else if (kind == 1) begin
+          l = xcopy_tb.u_faults.wut(cut % 8, t.id, 1, '{area(4), area(2)}, '{4, 2});
+        end else begin
+          Xcopy x;
+          x = short_list();
+          x.cut = cut;
+          l = plan_xcopy(x, list_id());
+        end
+        while (l.bytes.size() > cut)
+          void'(l.bytes.pop_back());
+        bad_list_only(l);
+        l.no_tlast = (cut % 32 == 0);
+        if (cut > 32 && cut % 8 == 4) begin
+          l.gap_beat = (cut - 1) / 32;
+          l.gap_cycles = 1 + cut % 3;
+        end
+        send(l);
+        l = well_formed(n++);
+        if (cut % 32 == 0) begin
+          l.gap_beat = 0;
+          l.gap_cycles = 4;
+        end
+        send(l);
+        after.push_back(l);
+      end
+    xcopy_tb.wait_idle();
+    check_parsed(after, "cut list");
+
+    // whole token lists with a wait before the second beat; the rejected lists left the token free
+    board.say("token lists with a wait before the second beat");
+    l = xcopy_tb.u_faults.wut(2, t.id, 0, '{area(5), area(7)}, '{5, 7});
+    l.gap_beat = 1;
+    l.gap_cycles = 3;
+    send(l);
+    xcopy_tb.wait_idle();
+    if (l.first_code != GOOD || l.segs.size() != 3)
+      board.fail($sformatf("WRITE USING TOKEN after the rejected lists planned %0d pieces, first code %0d",
+                           l.segs.size(), l.first_code));
+    l = xcopy_tb.u_faults.populate(3, '{area(4), area(6)}, '{4, 6});
+    l.gap_beat = 1;
+    l.gap_cycles = 2;
+    send(l);
+    xcopy_tb.wait_idle();
+    if (l.new_token == null || l.first_code != GOOD)
+      board.fail("POPULATE TOKEN with a wait before its last beat made no token");
+  endtask
+
   // keep of a list's last beat as the host model drives it
   function automatic logic [31:0] tail_keep(Lst l);
     int left;

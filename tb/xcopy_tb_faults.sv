@@ -136,6 +136,8 @@ module xcopy_tb_faults;
     send(l);
     xcopy_tb.wait_idle();
 
+    xcopy_tb.u_edges.token_list_cuts();
+
     // a timeout field above FFFFh counts as FFFFh
     check_tokens();
     board.say("long timeout");

@@ -149,7 +149,8 @@ module xcopy_tb_host (
     if (b.index == 0) begin
       l.t_first = board.cycle;
       board.lists_started++;
-      board.log($sformatf("list %0d %0d %0d %08h %s", l.uid, l.id, board.cycle, l.tuser, hex_bytes(l.bytes)));
+      board.log($sformatf("list %0d %0d %0d %08h %s", l.uid, l.id, board.cycle, l.tuser,
+                          hex_bytes(taken_bytes(b))));
     end
     foreach (l.segs[i])
       if (l.segs[i].desc_beat == b.index)
@@ -158,6 +159,38 @@ module xcopy_tb_host (
       list_end(l);
     else if (b.end_of_list)
       open_list = l;
+  endfunction
+
+  // The transcript carries the list as the engine takes it, not as planned. A beat without tlast is taken
+  // whole, and on the tlast beat a four-byte group is present only when the keep bit of its top byte is set.
+  function automatic bytes_t taken_bytes(HostBeat first);
+    HostBeat beats[$];
+    bytes_t taken;
+    beats.push_back(first);
+    foreach (queue[i]) begin
+      if (beats[beats.size() - 1].end_of_list || queue[i].lst != first.lst)
+        break;
+      beats.push_back(queue[i]);
+    end
+    foreach (beats[k]) begin
+      int groups;
+      groups = 8;
+      if (beats[k].last) begin
+        groups = 0;
+        for (int g = 0; g < 8; g++)
+          if (beats[k].keep[4 * g + 3])
+            groups = g + 1;
+        for (int g = 0; g < groups; g++)
+          if (!beats[k].keep[4 * g + 3]) begin
+            board.fail($sformatf("bench: list %0d has an absent group before its last one, keep %08h",
+                                 first.lst.id, beats[k].keep));
+            break;
+          end
+      end
+      for (int j = 0; j < 4 * groups; j++)
+        taken.push_back(beats[k].data[8 * j +: 8]);
+    end
+    return taken;
   endfunction
 
   function automatic void list_end(Lst l);

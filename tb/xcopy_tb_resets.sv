@@ -36,6 +36,83 @@ module xcopy_tb_resets;
     xcopy_tb.standard_table();
   endtask
 
+  // rising core_clk edges from the core reset pin's rise until host_cmd_tready is high
+  task automatic core_pulse(output int edges);
+    xcopy_tb.between_edges(0);
+    xcopy_tb.core_down();
+    #(50.0);
+    xcopy_tb.core_rst_n = 1;
+    edges = 0;
+    #(0.01);
+    while (!xcopy_tb.host_cmd_tready && edges < 20) begin
+      @(posedge xcopy_tb.core_clk);
+      edges++;
+      @(negedge xcopy_tb.core_clk);
+    end
+  endtask
+
+  // rising apb_clk edges from the APB reset pin's rise until an access that waited across the reset ends
+  task automatic apb_pulse(output int edges);
+    fork
+      xcopy_tb.apb_reset(60.0);
+      begin
+        @(negedge xcopy_tb.apb_rst_n);
+        #(15.0);
+        xcopy_tb.u_apb.expect_reg(REG_ID, 32'h5843_5031);
+      end
+      begin
+        @(posedge xcopy_tb.apb_rst_n);
+        edges = 0;
+        #(0.01);
+        while (!xcopy_tb.apb_pready && edges < 20) begin
+          @(posedge xcopy_tb.apb_clk);
+          edges++;
+          @(negedge xcopy_tb.apb_clk);
+        end
+      end
+    join
+  endtask
+
+  // with test_mode high and scan_en low the reset pins act without the two synchronizer cycles
+  task automatic direct_resets();
+    int core_sync;
+    int core_direct;
+    int apb_sync;
+    int apb_direct;
+    board.say("resets in test mode");
+    xcopy_tb.u_tests.quiet_ports();
+
+    // measure each reset through its synchronizer
+    core_pulse(core_sync);
+    after_core_reset();
+    apb_pulse(apb_sync);
+
+    // measure again with test_mode high
+    xcopy_tb.test_mode = 1;
+    core_pulse(core_direct);
+    after_core_reset();
+    apb_pulse(apb_direct);
+    board.say($sformatf("host_cmd_tready %0d edges after the core reset pin, %0d in test mode", core_sync,
+                        core_direct));
+    board.say($sformatf("access waiting across the APB reset ends %0d edges after the pin, %0d in test mode",
+                        apb_sync, apb_direct));
+    if (core_direct != core_sync - 2)
+      board.fail($sformatf("core reset in test mode released after %0d edges, expected %0d", core_direct,
+                           core_sync - 2));
+    if (apb_direct != apb_sync - 2)
+      board.fail($sformatf("APB reset in test mode released after %0d edges, expected %0d", apb_direct,
+                           apb_sync - 2));
+
+    // run lists in test mode, then after it
+    traffic(2);
+    xcopy_tb.wait_idle();
+    xcopy_tb.check_idle_counters(0);
+    xcopy_tb.test_mode = 0;
+    traffic(2);
+    xcopy_tb.wait_idle();
+    xcopy_tb.check_idle_counters(0);
+  endtask
+
   // core and APB resets alone and together, in mid-traffic, mid-list and mid-access
   task automatic resets();
     logic [31:0] data;
@@ -133,6 +210,8 @@ module xcopy_tb_resets;
       board.fail("no record for the list sent after the cut one");
     after_core_reset();
     xcopy_tb.check_idle_counters(0);
+
+    direct_resets();
 
     // APB reset in mid-traffic and in mid-access: the core carries on
     board.say("APB reset in mid-traffic");
