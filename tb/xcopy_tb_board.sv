@@ -56,6 +56,7 @@ package xcopy_tb_board;
     bit              race_ok;
     longint          last_sq_stall;
     int              records_seen;
+    longint          last_taken = -1;
     int              lists_started;
     int              dropped_cpl;
     int              dropped_pkt;
@@ -366,6 +367,11 @@ package xcopy_tb_board;
     function void record_taken(Rec r, logic [63:0] data, bit last);
       records_seen++;
       log($sformatf("sts %0d %016h %0d", cycle, data, last));
+      if (r != null) begin
+        r.t_taken = cycle;
+        r.t_prev_taken = last_taken;
+      end
+      last_taken = cycle;
       if (r == null)
         return;
       exp_q.delete(0);
@@ -419,14 +425,18 @@ package xcopy_tb_board;
     endfunction
 
     // 0 alive, 1 expired, 2 too close to call
+    // A walker pass takes up to 128 cycles, so with a shorter tick some ticks are lost and expiry is judged
+    // from a 128-cycle tick.
     function int token_state(Token t, longint lookup_lo, longint lookup_hi);
       longint tick;
+      longint slow_tick;
       tick = 64 * longint'(prescale + 1);
+      slow_tick = (tick < 128) ? 128 : tick;
       if (t.user != null)
         return 0;
       if (lookup_hi + 8 < t.act_lo + t.timeout * tick)
         return 0;
-      if (lookup_lo > t.act_hi + (t.timeout + 1) * tick + 400)
+      if (lookup_lo > t.act_hi + (t.timeout + 1) * slow_tick + 400)
         return 1;
       return 2;
     endfunction

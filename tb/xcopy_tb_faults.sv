@@ -86,6 +86,7 @@ module xcopy_tb_faults;
     int live;
     xcopy_tb.u_tests.start();
     xcopy_tb.u_tests.quiet_ports();
+    xcopy_tb.u_races.token_releases();
     xcopy_tb.u_races.token_races();
     xcopy_tb.u_apb.write(REG_TIMER_PRESCALE, 0);
     xcopy_tb.u_apb.write(REG_TOKEN_TIMEOUT, 40);
@@ -152,7 +153,7 @@ module xcopy_tb_faults;
     make_token(5, '{8}, 3, u);
     use_token(6, u, 0, '{4});
     xcopy_tb.wait_idle();
-    xcopy_tb.cycles(900);
+    xcopy_tb.cycles(1000);
     use_token(6, u, 0, '{4});
     xcopy_tb.wait_idle();
 
@@ -280,14 +281,17 @@ module xcopy_tb_faults;
     xcopy_tb.check_idle_counters(64);
   endtask
 
-  // staged list of three segments with one planned fault
+  // staged list of three segments with one planned fault, on a chunk that the middle segment reaches
   function automatic Lst faulty_list(int src, int dst, int fault, int piece = 1);
     Xcopy x;
     Lst l;
+    int blocks[3];
+    blocks[0] = board.between(1, 24);
+    blocks[1] = board.between(8 * piece + 1, 8 * piece + 16);
+    blocks[2] = board.between(1, 16);
     x = xcopy_tb.u_tests.targets('{src, dst});
-    void'(x.seg(0, 1, 16, area(16), area(16)));
-    void'(x.seg(0, 1, 24, area(24), area(24)));
-    void'(x.seg(0, 1, 8, area(8), area(8)));
+    foreach (blocks[k])
+      void'(x.seg(0, 1, blocks[k], area(blocks[k]), area(blocks[k])));
     if (fault == F_CP_ERR)
       x.targets[1] = x.targets[0];
     l = plan_xcopy(x, list_id());
@@ -324,11 +328,27 @@ module xcopy_tb_faults;
     int faults[7] = '{F_RD_ERR, F_RD_LATE, F_SHORT, F_LONG, F_WR_ERR, F_WR_EARLY, F_CP_ERR};
     xcopy_tb.u_tests.start();
     xcopy_tb.u_tests.busy_ports();
+    board.rd_lat_max = board.between(30, 90);
+    board.cpl_lat_max = board.between(40, 120);
+    board.wr_lat_max = board.between(20, 60);
 
-    // one fault a list, at each phase of a chunk
+    // shuffle the faults
+    for (int i = 6; i > 0; i--) begin
+      int j;
+      int kind;
+      j = $urandom_range(i);
+      kind = faults[i];
+      faults[i] = faults[j];
+      faults[j] = kind;
+    end
+
+    // one fault a list, at each phase of a chunk; a Copy segment has one command, so its fault is on that one
     board.say("chunk phases");
+    board.say($sformatf("latencies up to %0d (read data), %0d (read completion), %0d (write completion)",
+                        board.rd_lat_max, board.cpl_lat_max, board.wr_lat_max));
     foreach (faults[i])
-      send(faulty_list(i % 4, 4 + i % 4, faults[i], i % 3));
+      send(faulty_list(i % 4, 4 + (i + $urandom_range(3)) % 4, faults[i],
+                       (faults[i] == F_CP_ERR) ? 0 : $urandom_range(2)));
     xcopy_tb.wait_idle();
     xcopy_tb.u_apb.write(REG_DROPPED_PKT, 0);
     check_rate("chunk errors");
@@ -384,9 +404,13 @@ module xcopy_tb_faults;
     xcopy_tb.u_tests.busy_ports();
     for (int i = 0; i < 4; i++) begin
       Xcopy x;
+      int first;
+      int second;
+      first = board.between(17, 32);
+      second = board.between(9, 24);
       x = xcopy_tb.u_tests.targets('{i, i + 4, i});
-      void'(x.seg(0, 1, 24, area(24), area(24)));
-      void'(x.seg(0, 2, 20, area(20), area(20)));
+      void'(x.seg(0, 1, first, area(first), area(first)));
+      void'(x.seg(0, 2, second, area(second), area(second)));
       l = plan_xcopy(x, list_id());
       l.segs[0].plan_extra[0] = X_DUP;
       l.segs[0].plan_extra[1] = X_GHOST_CPL | X_GHOST_PKT;

@@ -27,6 +27,7 @@ module xcopy_tb_host (
   Lst         partial;
   Lst         open_list;
   longint     beats_taken;
+  bit         sts_plan[$];
 
   initial begin
     host_cmd_tvalid = 0;
@@ -200,9 +201,12 @@ module xcopy_tb_host (
       resolve_token(l);
   endfunction
 
-  // status ready
+  // status ready, from a directed pattern while one is queued
   always @(negedge core_clk)
-    host_sts_tready <= board.chance(board.sts_ready_pct);
+    if (sts_plan.size() > 0)
+      host_sts_tready <= sts_plan.pop_front();
+    else
+      host_sts_tready <= board.chance(board.sts_ready_pct);
 
   // check each record when first offered, count it when taken
   always @(posedge core_clk)

@@ -203,6 +203,8 @@ package xcopy_tb_pkg;
     bit              check_info;
     logic [31:0]     info;
     longint          t_offer = -1;
+    longint          t_taken = -1;
+    longint          t_prev_taken = -1;
     bit              deferred;
   endclass
 

@@ -388,6 +388,184 @@ module xcopy_tb_races;
       race_trial(delay, outcome);
   endtask
 
+  function automatic Rec last_rec(Lst l);
+    return (l.recs.size() > 0) ? l.recs[l.recs.size() - 1] : null;
+  endfunction
+
+  // every command of the lists has ended, so their records wait on host_sts alone
+  function automatic bit lists_done(Lst lists[$]);
+    foreach (lists[i]) begin
+      Lst l;
+      l = lists[i];
+      if (l.t_last < 0 || (l.token_list && l.first_code < 0))
+        return 0;
+      foreach (l.segs[k]) begin
+        if (l.segs[k].runs && l.segs[k].covered < l.segs[k].blocks)
+          return 0;
+        foreach (l.segs[k].pieces[j]) begin
+          board.piece_check_end(l.segs[k].pieces[j]);
+          if (!l.segs[k].pieces[j].released)
+            return 0;
+        end
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic wait_taken(Lst l);
+    int waited;
+    waited = 0;
+    while ((last_rec(l) == null || last_rec(l).t_taken < 0) && waited < 5000) begin
+      @(posedge xcopy_tb.core_clk);
+      waited++;
+    end
+    if (last_rec(l) == null || last_rec(l).t_taken < 0)
+      board.fail($sformatf("last record of list %0d not taken in %0d cycles", l.id, waited));
+  endtask
+
+  // One round: the held token's use leaves first, then zero-block records, then the users of the three
+  // other tokens with a refused list and a short copy among them. A slow use of the held token is looked
+  // up while those records leave, so a release of a stale row would free it early.
+  task automatic release_round(int round, Token owned[3], Token held);
+    Lst first;
+    Lst slow;
+    Lst refused;
+    Lst again;
+    Lst users[3];
+    Lst sent[$];
+    Xcopy x;
+    longint unsigned lens[$];
+    longint unsigned offset;
+    longint slow_offer;
+    int waited;
+    string took;
+
+    // the last round's uses have two pieces each, so their last records follow their own first ones
+    lens = (round == 3) ? '{4} : '{3};
+    offset = (round == 3) ? 4 : round;
+
+    // queue the lists with host_sts held
+    board.sts_ready_pct = 0;
+    first = wut(4 + round, held, round, '{2});
+    sent.push_back(first);
+    x = xcopy_tb.u_tests.targets('{round, round + 2});
+    for (int k = 0; k < 40; k++)
+      void'(x.seg(k % 2, (k + 1) % 2, 0, area(1), area(1)));
+    sent.push_back(plan_xcopy(x, xcopy_tb.u_tests.list_id()));
+    for (int i = 0; i < 3; i++) begin
+      users[i] = wut((round + i) % 8, owned[i], offset, lens);
+      sent.push_back(users[i]);
+      if (i == 0) begin
+        again = wut(7 - round, owned[0], 0, '{1});
+        sent.push_back(again);
+      end
+      if (i == 1) begin
+        x = xcopy_tb.u_tests.targets('{round + 1, 7 - round});
+        void'(x.seg(0, 1, 2, area(2), area(2)));
+        void'(x.seg(1, 1, 1, area(1), area(1)));
+        sent.push_back(plan_xcopy(x, xcopy_tb.u_tests.list_id()));
+      end
+    end
+    foreach (sent[i])
+      send(sent[i]);
+    waited = 0;
+    while (!(lists_done(sent) && !xcopy_tb.u_host.busy()) && waited < 5000) begin
+      @(posedge xcopy_tb.core_clk);
+      waited++;
+    end
+    if (waited >= 5000)
+      board.fail($sformatf("round %0d: the queued lists did not finish with host_sts held", round));
+    xcopy_tb.cycles(40);
+
+    // release host_sts: at once, after waits before every record, or at random
+    case (round)
+      1: for (int k = 0; k < 240; k++)
+           xcopy_tb.u_host.sts_plan.push_back(k % 4 == 3);
+      2: repeat (160) xcopy_tb.u_host.sts_plan.push_back(1'($urandom_range(1)));
+      default: ;
+    endcase
+    board.sts_ready_pct = 100;
+
+    // the slow use is looked up once the first use has left, and a third use is refused behind it
+    wait_taken(first);
+    board.rd_lat_min = 600;
+    board.rd_lat_max = 650;
+    slow = wut(5 + round % 2, held, 0, '{4});
+    send(slow);
+    waited = 0;
+    while ((slow.segs.size() == 0 || slow.segs[0].pieces.size() == 0) && slow.first_code != BAD_TOKEN
+           && waited < 3000) begin
+      @(posedge xcopy_tb.core_clk);
+      waited++;
+    end
+    board.rd_lat_min = 10;
+    board.rd_lat_max = 60;
+    refused = wut(6, held, 1, '{2});
+    send(refused);
+    xcopy_tb.wait_idle();
+    xcopy_tb.u_host.sts_plan.delete();
+
+    expect_plan(first, GOOD, "the held token's first use");
+    expect_plan(slow, GOOD, "the held token's slow use");
+    expect_plan(refused, BAD_TOKEN, "a use behind the slow one");
+    expect_plan(again, BAD_TOKEN, "a second use of the first token");
+    took = "";
+    foreach (users[i]) begin
+      Rec r;
+      expect_plan(users[i], GOOD, $sformatf("the use of token %0d", i));
+      r = last_rec(users[i]);
+      took = {took, $sformatf(" %0d (offered %0d, previous taken %0d)", r.t_taken, r.t_offer, r.t_prev_taken)};
+    end
+    slow_offer = (slow.segs.size() > 0 && slow.segs[0].pieces.size() > 0) ? slow.segs[0].pieces[0].t_offer : -1;
+    board.say($sformatf("round %0d: last records taken at%s; slow use's first command at %0d", round, took,
+                        slow_offer));
+
+    // check that the round arranged what it is for
+    foreach (users[i]) begin
+      Rec r;
+      r = last_rec(users[i]);
+      if ((round == 0 || round == 3) && !(r.t_offer == r.t_taken && r.t_prev_taken == r.t_taken - 1))
+        board.fail($sformatf("bench: round %0d, token %0d's last record did not leave in the cycle after another",
+                             round, i));
+      if (round == 1 && r.t_taken <= r.t_offer)
+        board.fail($sformatf("bench: round 1, the last record of token %0d's use did not wait", i));
+    end
+    if (round == 0 && !(slow_offer >= 0 && slow_offer < last_rec(users[0]).t_taken))
+      board.fail("bench: round 0, the slow use was not looked up before the first user's record left");
+  endtask
+
+  // several tokens released by last records that leave back to back
+  task automatic token_releases();
+    Token owned[3];
+    Token held;
+    Lst l;
+    board.say("token releases in consecutive cycles");
+    xcopy_tb.u_tests.quiet_ports();
+    xcopy_tb.u_apb.write(REG_TIMER_PRESCALE, PRESCALE);
+    for (int i = 0; i < 3; i++)
+      xcopy_tb.u_faults.make_token(i, '{6, 6}, 12, owned[i]);
+    xcopy_tb.u_faults.make_token(3, '{8}, 12, held);
+    for (int round = 0; round < 4; round++)
+      release_round(round, owned, held);
+
+    // every token is free again
+    foreach (owned[i]) begin
+      l = wut(i + 4, owned[i], 2, '{2});
+      send(l);
+      xcopy_tb.wait_idle();
+      expect_plan(l, GOOD, "a use after the last round");
+    end
+    l = wut(1, held, 2, '{2});
+    send(l);
+    xcopy_tb.wait_idle();
+    expect_plan(l, GOOD, "the held token's use after the last round");
+    xcopy_tb.u_faults.check_tokens();
+
+    // a token left in use would never expire
+    xcopy_tb.cycles(14 * TICK + 400);
+    xcopy_tb.u_apb.expect_reg(REG_OCCUPANCY, 32'h0, 32'h7F00_0000);
+  endtask
+
   task automatic token_races();
     xcopy_tb.u_apb.write(REG_TIMER_PRESCALE, PRESCALE);
     xcopy_tb.u_apb.write(REG_TOKEN_TIMEOUT, 40);
