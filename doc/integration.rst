@@ -78,8 +78,8 @@ seven 0.416 um straps 2.5 um apart. The block is designed to be fed from
 from the block's origin and VSS offset by 25 um in x and y. The feed points
 that the sign-off IR analysis used (168 on VDD, 140 on VSS) are listed in
 ``signoff/power_sources.toml``. If your supply lands elsewhere, the static
-drop inside the block will differ from the 2.54 % (VDD) and 2.56 % (VSS) at
-SS of the block's sign-off run (route 7); repeat the analysis with your feed
+drop inside the block will differ from the 2.54 % (VDD) and 2.63 % (VSS) at
+SS of the block's sign-off run (route 8); repeat the analysis with your feed
 points.
 
 Clocks and resets
@@ -91,7 +91,7 @@ are inside the block, so you drive each clock pin from your own tree and
 balance it against the insertion delay below. The pins are marked as plain
 signals in the abstract, so declare them as clock pins in your tree builder.
 
-The figures below are from the routed layout of ``route_07_clean_checkout``.
+The figures below are from the routed layout of ``route_08_names_fanout``.
 
 .. list-table::
    :header-rows: 1
@@ -101,12 +101,12 @@ The figures below are from the routed layout of ``route_07_clean_checkout``.
      - Earliest register
      - Sinks
    * - ``core_clk``
-     - 319.8 ps
-     - 258.1 ps
-     - 16,541 registers and 11 macro clock pins
+     - 317.0 ps
+     - 257.5 ps
+     - 16,534 registers and 11 macro clock pins
    * - ``apb_clk``
-     - 134.0 ps
-     - 119.2 ps
+     - 101.9 ps
+     - 94.9 ps
      - 81 registers
 
 Both resets assert asynchronously and are released synchronously inside the
@@ -158,9 +158,11 @@ Timing the block in a parent
 ----------------------------
 
 Time the block flat for sign-off: read ``final.v`` with the parent's netlist
-and ``final.spef`` for its instance. The block meets setup at SS by 2.0 ps
-and hold at FF by 1.3 ps in its own sign-off, so it leaves no margin for the
-differences that flat timing in a parent brings.
+and ``final.spef`` for its instance. The block meets setup at SS by 4.3 ps
+and hold at FF by 0.2 ps in its own sign-off (route 8), so it leaves no
+margin for the differences that flat timing in a parent brings. Note that the
+flow's ``final.spef`` reads the worst hold path at FF, from
+``host_cmd_tuser[31]``, 4 ps worse than the sign-off extraction does.
 
 Each corner has two Liberty models: ``xcopy_engine_CORNER.lib`` for maximum
 delays and setup, and ``xcopy_engine_CORNER_min.lib`` for minimum delays and

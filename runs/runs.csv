@@ -24,3 +24,6 @@ route_06_ir_slew_hold (sign-off),whole sign-off run (worst of SS/TT/FF; hold at 
 route_07_clean_checkout (repair on global routes),global route repaired (global-route wires; hold at FF),-9.3,-94.6,4.2,0,n/a,n/a
 route_07_clean_checkout (ECO swaps),ECO threshold swaps (extracted; hold at FF before swaps),2.0,0.0,2.6,0,0,n/a
 route_07_clean_checkout (sign-off),whole sign-off run (worst of SS/TT/FF; hold at FF),2.0,0.0,1.3,0,0,13945.8
+repeat_01_mirroring,post-tree repair twice on one database (mirroring after the repairs differs),n/a,n/a,n/a,n/a,n/a,n/a
+route_08_names_fanout (repair on global routes),global route repaired (global-route wires; hold at FF),-83.9,-21049.7,4.9,0,n/a,n/a
+route_08_names_fanout (ECO swaps),ECO threshold swaps (extracted; hold at FF before swaps),4.3,0.0,1.7,0,0,n/a
