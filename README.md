@@ -101,8 +101,9 @@ Closed:
   overflow, repair on global-route wires, detailed route to 0 markers (61 min
   on 12 threads), the ECO stage's threshold swaps, and the final database,
   DEF, netlist, SPEF and GDS. Its sign-off run failed on a stale pending row
-  only (see below), and the sign-off command was then run again on the same
-  build with the row removed.
+  only (see below) and was stopped before DRC and the mutants had ended, and
+  the sign-off command was then run again, whole, on the same build with the
+  row removed.
 - The netlist compares equal to the RTL in the whole run (rtl, 810 s), now
   that synthesis merges no register into another: the four RTL registers
   that had no partner by name in route 7 are in the netlist.
