@@ -138,6 +138,7 @@ Second sign-off run
 
 The own checks all passed: 8 chains of 16,605 flops (longest 2,362) shift,
 11 control outputs known after reset, SLVT 2.72 % of the cells, 0 shapes
-above M7, utilization 50.1 %. Not run on this layout: ``make
-check-timing-model`` and a second build of the commit to show that the
-layout repeats.
+above M7, utilization 50.1 %. ``make check-timing-model`` on this layout's
+hand-off views passed within 0.5 ps at SS, TT and FF over 1,287 port bits
+(14 min, run after the sign-off runs). Not run: a second build of the commit
+to show that the layout repeats.

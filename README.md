@@ -64,7 +64,7 @@ and documents, and no RTL, constraint or flow file.
 | Coverage | 90 % of lines and branches | 99.76 % of lines, 99.17 % of branches in the sign-off run (bench of `f27b116`); 100 % and 99.83 % in CI on `0f6913c` | sign-off `coverage` |
 | Power on the bench workload | (recorded) | 72.85 mW at SS, an estimate (the macros' power is only what their models state) | sign-off `power` |
 | Instances | about 50,000 (estimate) | 103,085 cells placed in the final layout, fill aside (83,754 logic cells, buffers and ties aside) | sign-off `placement`, `size` |
-| Hand-off timing models against the block | within 10 ps at every port bit (project's own bar) | within 0.4 ps at SS, TT and FF over 1,287 timed port bits on route 7, at the block's own port conditions; not run on route 8's views | `make check-timing-model`, 13.7 min |
+| Hand-off timing models against the block | within 10 ps at every port bit (project's own bar) | within 0.5 ps at SS, TT and FF over 1,287 timed port bits, at the block's own port conditions | `make check-timing-model` on route 8's views, 14 min |
 
 The worst core_clk setup path at SS and hold path at FF are in
 `runs/worst_setup_SS.txt` and `runs/worst_hold_FF.txt`.
@@ -195,8 +195,8 @@ Open and weaknesses:
   the flat timing of a parent design, since there is none here.
 - The integration notes' figures for the raw models' errors are from route 6
   (`runs/timing_model_01.rst`); on route 7 the correction needed up to
-  30.6 ps of setup and 283.1 ps of hold margin. `make check-timing-model`
-  was not run on route 8's views.
+  30.6 ps of setup and 283.1 ps of hold margin. On route 8's views the
+  check passes within 0.5 ps (hold at FF, `host_sts_tlast`).
 - The sign-off figures are from a bench and a bench transcript that predate
   `09d3035` and `0f6913c`; those commits add bench cases and change no RTL
   or flow file, and CI ran them (coverage, mutants).
