@@ -248,7 +248,9 @@ the scripts use and checks for the rest.
 A CI run on a clean clone of commit `0f6913c` with an empty HOME took 26.6
 minutes (bench with coverage and mutants 560 s, flow through global placement
 with the floorplan check 878 s, early sign-off 159 s), while the second
-sign-off run of route 8 shared the machine.
+sign-off run of route 8 shared the machine. On `9aeda51`, whose later
+commits change records and documents only, it took 27.4 minutes (551, 890
+and 200 s) while `make check-timing-model` ran.
 
 Build products go to `build/`. Each stage saves its database and reruns only
 when the content of its inputs changes. Stages run on `THREADS` (8) threads,
