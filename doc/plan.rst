@@ -316,9 +316,10 @@ RTL freeze
 The RTL is frozen from the commit that gates the output tlast bits with tvalid,
 the last change that the first layout runs called for (the four-state reset
 simulation found ``host_sts_tlast`` and ``drv_wr_tlast`` unknown after reset).
-The outline that the 46 % utilization gives is a core of 279.072 x 199.26 um
-in a die of 281.232 x 201.42 um. From here on an RTL change needs a reason from
-a report, a review or a failing test.
+The outline that the 46 % utilization gave then is a core of 279.072 x
+199.26 um in a die of 281.232 x 201.42 um. The outline now stands fixed at
+route 8's (Floorplan, fixed outline). From here on an RTL change needs a
+reason from a report, a review or a failing test.
 
 Floorplan
 ---------
@@ -350,10 +351,32 @@ synthesis of the frozen RTL gives the following (floorplan stage on commit
    * - Utilization at the floorplan (cells, scan growth and macros over the core)
      - 45.96 %
 
+Fixed outline
+~~~~~~~~~~~~~
+
+The outline is fixed in the flow's settings as a core of 279.936 x 199.80 um
+in a die of 282.096 x 201.96 um (56,972.1 um\ :sup:`2`, under the
+specification's 57,000 um\ :sup:`2`). It is the outline of the signed-off
+layout of route 8 and of the abstract handed over from it. The freeze's
+outline (279.072 x 199.26 um) was sized from a netlist in which synthesis had
+merged four registers into others; once every register stays a flop of its
+own, the same rule gives route 8's outline, so that outline is the one the
+netlist fits at 46 %. It is 370 row pairs high and 648 steps of 0.432 um wide.
+
+The floorplan stage reports the utilization that the netlist gives on this
+core and stops outside 44 to 48 %. The band is 46 % with 2 points each way,
+about 1,120 um\ :sup:`2` of cells or 9 % of the standard-cell area. That is
+well beyond what the register change moved (0.2 point) and short of the
+point where the placement density of 0.62 and the routing margins, which
+were measured at 46 %, would need to be set again. On route 8's netlist the
+core gives 45.76 %. The floorplan check in CI holds the database to the fixed
+core and the band (it failed on the freeze outline's database, 279.072 x
+199.26 um, and on a floorplan report edited to 48.4 %).
+
 The staging macros sit in the east as two column pairs, each column two
-macros flush with the core's north edge. The north macros span y = 116.30 to
-200.30 um and the south ones are flipped in y below them, so the read pins of
-a column meet at mid-height and a south band of 31.2 um stays free of macros.
+macros flush with the core's north edge. The north macros span y = 116.88 to
+200.88 um and the south ones are flipped in y below them, so the read pins of
+a column meet at mid-height and a south band of 31.8 um stays free of macros.
 
 .. list-table::
    :header-rows: 1
@@ -365,24 +388,24 @@ a column meet at mid-height and a south band of 31.2 um stays free of macros.
    * - 1
      - Bits 127:0 of banks 0 and 1
      - MY / R180
-     - 157.200
+     - 158.064
    * - 2
      - Bits 255:128 of banks 0 and 1
      - R0 / MX
-     - 191.956
+     - 192.820
    * - 3
      - Bits 127:0 of banks 2 and 3
      - MY / R180
-     - 208.676
+     - 209.540
    * - 4
      - Bits 255:128 of banks 2 and 3
      - R0 / MX
-     - 243.432
+     - 244.296
 
 Channel A lies between columns 1 and 2 and channel B between columns 3 and
 4, each 18.036 um (334 sites) wide, and a 20 um port strip runs along the
 east edge. Columns 2 and 3 abut back to back, with their pins facing the
-channels. The token table macro is on the north edge at x = 35.586 um, beside
+channels. The token table macro is on the north edge at x = 35.802 um, beside
 the parser, and the segment queue macros stand in a column against its east
 side. Pins are on M4 on the west (390) and east (927) edges and on M5 on the
 south edge (103, at 0.96 um pitch), each bus in bit order. ``core_clk`` is

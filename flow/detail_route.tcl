@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] settings_late.tcl]
 stage_start detail_route
-open_stage $build_dir/6_1_repaired.odb SS
+open_stage $build_dir/6_2_hold.odb SS
 set ::clock_tree_built 1
 read_constraints $root_dir/constraints/func.sdc
 set_propagated_clock [all_clocks]

@@ -60,11 +60,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core from the utilization and the aspect ratio, the height in pairs of rows and the
-# width in steps of 0.432 um, which is whole sites and whole M5 tracks
+# The core is fixed in the settings: whole pairs of rows high and a multiple of 0.432 um wide,
+# which is whole sites and whole M5 tracks
 set placed_area [expr {$cell_area + $scan_growth + $macro_area}]
-set core_height [snap_up [expr {sqrt($placed_area / $core_utilization / $aspect_ratio)}] [expr {2 * $row_height}]]
-set core_width [snap_up [expr {$core_height * $aspect_ratio}] 0.432]
+if {abs($core_height / (2 * $row_height) - round($core_height / (2 * $row_height))) > 1e-6
+    || abs($core_width / 0.432 - round($core_width / 0.432)) > 1e-6} {
+  error "floorplan: core $core_width x $core_height um is not whole row pairs by whole steps of 0.432 um"
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \
@@ -81,7 +83,14 @@ set core_top [microns [$core yMax]]
 set utilization [expr {$placed_area / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.1f um2, scan growth %.1f um2 over %d flops, macros %.1f um2" \
   $cell_area $scan_growth $flop_count $macro_area]
-puts [format "floorplan: core %.3f x %.3f um, utilization %.1f %%" $core_width $core_height [expr {100 * $utilization}]]
+puts [format "floorplan: core %.3f x %.3f um, utilization %.2f %%" $core_width $core_height [expr {100 * $utilization}]]
+
+# The netlist must fit the fixed outline at the plan's starting utilization
+lassign $utilization_band band_low band_high
+if {100 * $utilization < $band_low || 100 * $utilization > $band_high} {
+  error [format "floorplan: utilization %.2f %% on the fixed core lies outside %.1f to %.1f %%" \
+    [expr {100 * $utilization}] $band_low $band_high]
+}
 
 # Swap plain flops for scan flops
 source $flow_dir/scan_swap.tcl

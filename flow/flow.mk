@@ -105,8 +105,9 @@ $(FLOW_BUILD)/6_global_route.odb: $(FLOW_BUILD)/global_route.inputs
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_LOGS)/global_route.log flow/global_route.tcl
 
 # Detailed route, fill, final views and GDS
-.PHONY: repair_route detail_route eco finish gds
+.PHONY: repair_route repair_hold detail_route eco finish gds
 repair_route: $(FLOW_BUILD)/6_1_repaired.odb
+repair_hold: $(FLOW_BUILD)/6_2_hold.odb
 detail_route: $(FLOW_BUILD)/7_routed.odb
 eco: $(FLOW_BUILD)/7_1_eco.odb
 finish: $(FLOW_BUILD)/final.odb
@@ -115,23 +116,31 @@ gds: $(FLOW_BUILD)/final.gds
 GDS_CELLS := $(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,L_220121a.gds R_220121a.gds SL_220121a.gds)
 
 $(FLOW_BUILD)/repair_route.inputs: $(FLOW_BUILD)/6_global_route.odb $(SDC_FILES) flow/repair_route.tcl $(FLOW_SETTINGS) $(LATE_SETTINGS)
-$(FLOW_BUILD)/detail_route.inputs: $(FLOW_BUILD)/6_1_repaired.odb $(SDC_FILES) flow/detail_route.tcl $(FLOW_SETTINGS) $(LATE_SETTINGS)
-$(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/7_routed.odb $(SDC_FILES) flow/eco.tcl flow/eco_swap.tcl flow/settings_eco.tcl $(FLOW_SETTINGS) $(LATE_SETTINGS)
+$(FLOW_BUILD)/repair_hold.inputs: $(FLOW_BUILD)/6_1_repaired.odb $(SDC_FILES) flow/repair_hold.tcl $(FLOW_SETTINGS) $(LATE_SETTINGS)
+$(FLOW_BUILD)/detail_route.inputs: $(FLOW_BUILD)/6_2_hold.odb $(SDC_FILES) flow/detail_route.tcl $(FLOW_SETTINGS) $(LATE_SETTINGS)
+$(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/7_routed.odb $(SDC_FILES) flow/eco.tcl flow/eco_swap.tcl flow/eco_check.tcl flow/settings_eco.tcl $(FLOW_SETTINGS) $(LATE_SETTINGS)
 $(FLOW_BUILD)/finish.inputs: $(FLOW_BUILD)/7_1_eco.odb $(SDC_FILES) flow/finish.tcl $(FLOW_SETTINGS) $(LATE_SETTINGS)
 $(FLOW_BUILD)/gds.inputs: $(FLOW_BUILD)/final.def $(KIT_VIEWS) $(GDS_CELLS)
 
 $(FLOW_BUILD)/6_1_repaired.odb: $(FLOW_BUILD)/repair_route.inputs
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_LOGS)/repair_route.log flow/repair_route.tcl
 
+# Hold at FF alone, as sign-off times it
+$(FLOW_BUILD)/6_2_hold.odb: $(FLOW_BUILD)/repair_hold.inputs
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_LOGS)/repair_hold.log flow/repair_hold.tcl
+
 $(FLOW_BUILD)/7_routed.odb: $(FLOW_BUILD)/detail_route.inputs
 	$(FLOW_ENV) FLOW_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) \
 	  -log $(FLOW_LOGS)/detail_route.log flow/detail_route.tcl
 
-# The ECO extracts the routed wires, then swaps threshold flavours against the last misses
+# The ECO extracts the routed wires, swaps threshold flavours against the last misses, then times
+# FF and SS each alone, taking back any swap on a path that misses hold at FF
 $(FLOW_BUILD)/7_1_eco.odb: $(FLOW_BUILD)/eco.inputs
 	$(FLOW_ENV) FLOW_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) \
 	  -log $(FLOW_LOGS)/eco.log flow/eco.tcl
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_LOGS)/eco_swap.log flow/eco_swap.tcl
+	$(FLOW_ENV) ECO_CHECK_CORNER=FF $(OPENROAD) -log $(FLOW_LOGS)/eco_check_FF.log flow/eco_check.tcl
+	$(FLOW_ENV) ECO_CHECK_CORNER=SS $(OPENROAD) -log $(FLOW_LOGS)/eco_check_SS.log flow/eco_check.tcl
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef &: $(FLOW_BUILD)/finish.inputs
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_LOGS)/finish.log flow/finish.tcl

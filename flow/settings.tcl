@@ -55,8 +55,15 @@ set abc_script {strash dch map,-B,0.9 topo stime,-c buffer,-c upsize,-c dnsize,-
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Floorplan
+# The outline is fixed: the core of the signed-off layout of route 8, which the 46 % starting
+# utilization and the 1.4:1 aspect ratio gave on the netlist that keeps every register. The
+# floorplan reports the utilization that the netlist gives on it and fails outside the band
+# that the plan derives (Floorplan, fixed outline).
 set core_utilization 0.46
 set aspect_ratio 1.4
+set core_width 279.936
+set core_height 199.800
+set utilization_band {44.0 48.0}
 set core_margin 1.08
 set site asap7sc7p5t
 set row_height 0.27

@@ -21,10 +21,13 @@ set clock_branch_limit 400.0
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_ndr clock_root_2w2s
 
-# Clock nets route on M6 and M7, and the upper levels at twice the width and spacing
+# Clock nets route on M6 and M7, and the long upper nets at twice the spacing
+# The second level's nets (40 to 60 um, nine pins) route at the default spacing. On route 8 the
+# global router spent all 50 extra iterations on clknet_l2_7's doubled spacing and detoured signal
+# nets round the staging columns meanwhile, until it dropped the rule on that net at the end.
 set clock_route_layers M6-M7
 set clock_wire_layer M6
-set clock_wide_nets {core_clk clknet_trunk_* clknet_root clknet_branch_* clknet_l3_* clknet_l2_*}
+set clock_wide_nets {core_clk clknet_trunk_* clknet_root clknet_branch_* clknet_l3_*}
 set clock_insertion_limit_ps 350
 set clock_skew_limit_ps 80
 

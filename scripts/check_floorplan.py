@@ -10,7 +10,9 @@ ROOT = Path(__file__).resolve().parent.parent
 
 # Targets of the floorplan and scan plan
 UTILIZATION = 0.46
-UTILIZATION_TOLERANCE = 0.01
+# Fixed outline and the band of starting utilization on it (plan, Floorplan, fixed outline)
+CORE = (279.936, 199.800)
+UTILIZATION_BAND = (0.44, 0.48)
 ASPECT_RATIO = 1.4
 ASPECT_TOLERANCE = 0.01
 CHANNEL_RANGE = (16.0, 20.0)
@@ -123,6 +125,13 @@ def main():
         problems.append(f"core_utilization is {settings['core_utilization']}, the target is {UTILIZATION}")
     if abs(need(settings, "aspect_ratio", float) - ASPECT_RATIO) > 1e-9:
         problems.append(f"aspect_ratio is {settings['aspect_ratio']}, the target is {ASPECT_RATIO}")
+    fixed = (need(settings, "core_width", float), need(settings, "core_height", float))
+    if max(abs(a - b) for a, b in zip(fixed, CORE)) > 1e-6:
+        problems.append(f"the core in the settings is {fixed[0]} x {fixed[1]} um, the fixed outline {CORE[0]} x {CORE[1]} um")
+    band = [float(value) / 100 for value in need(settings, "utilization_band").split()]
+    if len(band) != 2 or abs(band[0] - UTILIZATION_BAND[0]) > 1e-9 or abs(band[1] - UTILIZATION_BAND[1]) > 1e-9:
+        problems.append(f"utilization_band is {settings['utilization_band']}, the plan's band is "
+                        f"{100 * UTILIZATION_BAND[0]:.0f} to {100 * UTILIZATION_BAND[1]:.0f} %")
     channel = need(settings, "channel_width", float)
     if not CHANNEL_RANGE[0] <= channel <= CHANNEL_RANGE[1]:
         problems.append(f"channel_width {channel} lies outside {CHANNEL_RANGE}")
@@ -151,11 +160,14 @@ def main():
             stop(f"the floorplan report lacks {key}")
     if abs(float(floorplan["core_width_um"]) - core_width) > 0.01 or abs(float(floorplan["core_height_um"]) - core_height) > 0.01:
         problems.append("the core in the database differs from the floorplan report")
+    if abs(core_width - CORE[0]) > 0.001 or abs(core_height - CORE[1]) > 0.001:
+        problems.append(f"core {core_width:.3f} x {core_height:.3f} um is not the fixed outline {CORE[0]} x {CORE[1]} um")
     if abs(core_width / core_height - ASPECT_RATIO) > ASPECT_TOLERANCE:
         problems.append(f"core {core_width:.2f} x {core_height:.2f} um is {core_width / core_height:.3f}:1, not {ASPECT_RATIO}:1")
     start_utilization = float(floorplan["utilization_pct"]) / 100
-    if abs(start_utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        problems.append(f"utilization at the floorplan is {100 * start_utilization:.1f} %, not {100 * UTILIZATION:.0f} %")
+    if not UTILIZATION_BAND[0] <= start_utilization <= UTILIZATION_BAND[1]:
+        problems.append(f"utilization at the floorplan is {100 * start_utilization:.2f} %, outside "
+                        f"{100 * UTILIZATION_BAND[0]:.0f} to {100 * UTILIZATION_BAND[1]:.0f} %")
     placed = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in block.getInsts())
     print(f"check_floorplan: core {core_width:.3f} x {core_height:.3f} um, utilization {100 * start_utilization:.1f} % "
           f"at the floorplan and {100 * placed / (core_width * core_height):.1f} % now")

@@ -87,3 +87,8 @@ load_ff = 8.0
 [[goal]]
 figure = "bench_staged_bytes_per_cycle"
 min = 30.0
+
+# outline fixed at RTL freeze: 1.4:1 at 46 % starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 57000.0
