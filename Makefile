@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: all bench model refcheck early picture routed-picture clean signoff check-power-sources
+.PHONY: all bench model refcheck early picture routed-picture clean signoff release check-power-sources
 
 all: place
 
@@ -32,6 +32,13 @@ signoff: $(FLOW_BUILD)/final.gds check-power-sources handoff
 	status=0; \
 	$(MAKE) own-checks || status=1; \
 	signoff run signoff/xcopy_engine.toml -j $(THREADS) --record || status=1; \
+	exit $$status
+
+# Release: the same build and own checks, then the release bars, where nothing may be open
+release: $(FLOW_BUILD)/final.gds check-power-sources handoff
+	status=0; \
+	$(MAKE) own-checks || status=1; \
+	signoff run signoff/xcopy_engine.toml -j $(THREADS) --release || status=1; \
 	exit $$status
 
 # The feed points in the sign-off configuration are a committed copy of the grid stage's list

@@ -28,3 +28,5 @@ repeat_01_mirroring,post-tree repair twice on one database (mirroring after the 
 route_08_names_fanout (repair on global routes),global route repaired (global-route wires; hold at FF),-83.9,-21049.7,4.9,0,n/a,n/a
 route_08_names_fanout (ECO swaps),ECO threshold swaps (extracted; hold at FF before swaps),4.3,0.0,1.7,0,0,n/a
 route_08_names_fanout (sign-off),whole sign-off run (worst of SS/TT/FF; hold at FF),4.3,0.0,0.2,0,0,14275.3
+groute_01_detours G1 (repair on global routes),global route repaired (global-route wires; hold at FF),-6.0,-81.7,6.6,0,n/a,n/a
+groute_01_detours T1 (repair on global routes),global route repaired (global-route wires; hold at FF),-7.1,-43.6,0.3,0,n/a,n/a
