@@ -75,3 +75,65 @@ reason = "on a list's last beat tkeep is read once for each four-byte word, at t
 what = "unread_input"
 names = ["host_cmd_tuser[13]", "host_cmd_tuser[14]", "host_cmd_tuser[15]", "host_cmd_tuser[28]", "host_cmd_tuser[29]", "host_cmd_tuser[30]"]
 reason = "bits 15:13 and 30:28 of a list's first-beat tuser are reserved"
+
+# Committed copy of the grid stage's feed points
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/flow/power_sources.toml"
+
+# Release faults: each own check on a bad input planted in the copy's built views or constraints
+[[fault]]
+name = "scan_enable_tied"
+build = "python3 tests/faults/plant.py scan_enable"
+command = "bash tests/faults/own_check.sh scan_shift"
+says = "wrong bits"
+needs = ["build/flow/final.v", "build/flow/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "flop_held_after_reset"
+build = "python3 tests/faults/plant.py reset_x"
+command = "bash tests/faults/own_check.sh reset_x"
+says = "unknown after reset"
+needs = ["build/flow/synth.v"]
+release = true
+
+[[fault]]
+name = "slvt_heavy"
+build = "python3 tests/faults/plant.py slvt_share"
+command = "bash tests/faults/own_check.sh slvt_share"
+says = "FAIL check_slvt_share: SLVT"
+needs = ["build/flow/final.odb"]
+release = true
+
+[[fault]]
+name = "clock_sink_cut"
+build = "python3 tests/faults/plant.py clock_tree"
+command = "bash tests/faults/own_check.sh clock_tree"
+says = "flip-flops and macros but"
+needs = ["build/flow/final.odb", "build/flow/final.spef"]
+release = true
+
+[[fault]]
+name = "m8_shape"
+build = "python3 tests/faults/plant.py upper_layers"
+command = "bash tests/faults/own_check.sh upper_layers"
+says = "1 shapes above M7"
+needs = ["build/flow/final.gds"]
+release = true
+
+[[fault]]
+name = "floorplan_report_garbled"
+build = "python3 tests/faults/plant.py utilization"
+command = "bash tests/faults/own_check.sh utilization"
+says = "cannot read utilization_pct"
+needs = ["build/flow/final.odb", "build/flow/4_placed.odb"]
+release = true
+
+[[fault]]
+name = "clock_slew_limit"
+build = "python3 tests/faults/plant.py clock_slew"
+command = "bash tests/faults/own_check.sh clock_slew"
+says = "clock pin slews over the limit"
+needs = ["build/flow/final.odb", "build/flow/final.spef"]
+release = true
