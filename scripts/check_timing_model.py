@@ -55,8 +55,8 @@ def main(check):
     parser.add_argument("database")
     parser.add_argument("spef")
     parser.add_argument("netlist")
-    parser.add_argument("models", help="folder with xcopy_engine_CORNER.lib")
-    parser.add_argument("--sdc", default=str(checklib.ROOT / "constraints" / "func.sdc"))
+    parser.add_argument("models", help="folder with xcopy_engine_MODE_CORNER.lib")
+    parser.add_argument("--modes", default="func,shift")
     parser.add_argument("--corners", default="SS,FF")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS)
     parser.add_argument("--report")
@@ -70,25 +70,27 @@ def main(check):
     work.mkdir(parents=True, exist_ok=True)
     database = checklib.need_file(check, options.database, "database").resolve()
     spef = checklib.need_file(check, options.spef, "parasitics").resolve()
-    sdc = checklib.need_file(check, options.sdc, "constraints").resolve()
     abstract = checklib.need_file(check, Path(options.models) / "xcopy_engine.lef", "block abstract").resolve()
     parent = work / "parent.v"
     ports = parent_netlist(check, options.netlist, parent)
     check.say(f"parent netlist with {ports} ports in {parent}")
 
-    # Time the block and its model at each corner, each in a session of its own
+    # Time the block and its model in each mode and at each corner, each in a session of its own
     problems, figures = [], []
-    for corner in options.corners.split(","):
-        model = checklib.need_file(check, Path(options.models) / f"xcopy_engine_{corner}.lib", "timing model").resolve()
-        early = checklib.need_file(check, Path(options.models) / f"xcopy_engine_{corner}_min.lib", "early timing model").resolve()
+    views = [(mode, corner) for mode in options.modes.split(",") for corner in options.corners.split(",")]
+    for mode, corner in views:
+        view = f"{mode}_{corner}"
+        sdc = checklib.need_file(check, checklib.ROOT / "constraints" / f"{mode}.sdc", "constraints").resolve()
+        model = checklib.need_file(check, Path(options.models) / f"xcopy_engine_{view}.lib", "timing model").resolve()
+        early = checklib.need_file(check, Path(options.models) / f"xcopy_engine_{view}_min.lib", "early timing model").resolve()
         slacks = {}
         for side, inputs in (("flat", [database, spef]), ("model", [model, early, abstract, parent])):
-            out = work / f"{side}_{corner}.txt"
+            out = work / f"{side}_{view}.txt"
             out.unlink(missing_ok=True)
-            check.say(f"port slacks of the {side} view at {corner}")
+            check.say(f"port slacks of the {side} view in {mode} mode at {corner}")
             checklib.run_tool(check, ["openroad", "-exit", "-no_init", "-threads", str(options.threads),
                                       checklib.ROOT / "scripts" / "port_slacks.tcl"],
-                              work / f"{side}_{corner}.log", options.timeout,
+                              work / f"{side}_{view}.log", options.timeout,
                               env={"CHECK_SIDE": side, "CHECK_CORNER": corner, "CHECK_OUT": str(out),
                                    "CHECK_SDC": str(sdc), "CHECK_INPUTS": " ".join(map(str, inputs)),
                                    "CHECK_DB": str(database), "CHECK_SPEF": str(spef),
@@ -97,7 +99,7 @@ def main(check):
             slacks[side] = read_slacks(check, out)
         flat, modelled = slacks["flat"], slacks["model"]
         if set(flat) != set(modelled):
-            check.fail(f"{corner}: the block has {len(flat)} port bits and the model {len(modelled)}")
+            check.fail(f"{mode} {corner}: the block has {len(flat)} port bits and the model {len(modelled)}")
 
         # Compare each timed port bit
         worst = {}
@@ -107,21 +109,21 @@ def main(check):
                 if block_slack is None and model_slack is None:
                     continue
                 if block_slack is None or model_slack is None:
-                    problems.append(f"{corner} {kind} at {port}: timed in only one view "
+                    problems.append(f"{mode} {corner} {kind} at {port}: timed in only one view "
                                     f"(block {block_slack}, model {model_slack})")
                     continue
                 difference = model_slack - block_slack
-                check.note(f"{corner} {kind} {port} block {block_slack:.2f} model {model_slack:.2f}")
+                check.note(f"{mode} {corner} {kind} {port} block {block_slack:.2f} model {model_slack:.2f}")
                 if kind not in worst or abs(difference) > abs(worst[kind][0]):
                     worst[kind] = (difference, port, block_slack, model_slack)
                 if abs(difference) > options.tolerance:
-                    problems.append(f"{corner} {kind} at {port}: model {model_slack:.1f} ps, block {block_slack:.1f} ps")
+                    problems.append(f"{mode} {corner} {kind} at {port}: model {model_slack:.1f} ps, block {block_slack:.1f} ps")
         for kind, (difference, port, block_slack, model_slack) in sorted(worst.items()):
-            check.say(f"{corner} {kind}: largest difference {difference:+.1f} ps at {port} "
+            check.say(f"{mode} {corner} {kind}: largest difference {difference:+.1f} ps at {port} "
                       f"(block {block_slack:.1f} ps, model {model_slack:.1f} ps)")
-            figures.append(f"{corner} {kind} {difference:+.1f} ps")
+            figures.append(f"{mode} {corner} {kind} {difference:+.1f} ps")
         if len(worst) != 2:
-            check.fail(f"{corner}: no timed port for {' and '.join(sorted({'setup', 'hold'} - set(worst)))}")
+            check.fail(f"{mode} {corner}: no timed port for {' and '.join(sorted({'setup', 'hold'} - set(worst)))}")
 
     check.note(f"tolerance_ps {options.tolerance:g}")
     for problem in problems[:20]:

@@ -81,8 +81,8 @@ own-checks-selftest:
 	  --synth $(SYNTH_NETLIST) --odb $(FINAL_ODB) --spef-ss $(FINAL_SPEF_SS) --spef-tt $(FINAL_SPEF_TT) \
 	  --spef-ff $(FINAL_SPEF_FF) --work $(OWN_BUILD)/selftest
 
-# Hand-off timing models against the routed block at each corner
+# Hand-off timing models against the routed block in each mode and at each corner
 .PHONY: check-timing-model
 check-timing-model: handoff
 	$(OWN_PYTHON) scripts/check_timing_model.py $(FINAL_ODB) $(FINAL_SPEF_SS) $(FINAL_NETLIST) $(FLOW_BUILD)/handoff \
-	  --corners SS,TT,FF --report $(OWN_REPORTS)/timing_model.rpt
+	  --modes func,shift --corners SS,TT,FF --work $(OWN_BUILD)/timing_model --report $(OWN_REPORTS)/timing_model.rpt

@@ -33,10 +33,18 @@ if {$side eq "flat"} {
   error "port_slacks: CHECK_SIDE is flat or model, not $side"
 }
 
-# Read the functional constraints as the views were written, without input drivers
+# Read the constraints as the timing models were written, without input drivers
 # The clock tree is not declared built, so port budgets count from the clock edge at the
-# block's pins, which the model also sees.
-set ::handoff_view 1
+# block's pins, which the model also sees. The sign-off view reads them as the block's own
+# sign-off does, with drivers and with budgets from the mean clock arrival.
+set view [expr {[info exists ::env(CHECK_VIEW)] && $::env(CHECK_VIEW) ne "" ? $::env(CHECK_VIEW) : "model"}]
+if {$view eq "model"} {
+  set ::handoff_view 1
+} elseif {$view eq "signoff"} {
+  set ::clock_tree_built 1
+} else {
+  error "port_slacks: CHECK_VIEW is model or signoff, not $view"
+}
 read_constraints $sdc
 set_propagated_clock [all_clocks]
 

@@ -238,8 +238,9 @@ the scripts use and checks for the rest.
 | `make eco` | The ECO stage on the routed database: extraction and the timing report at SS and FF in one session, threshold swaps against the last setup and slew misses in a second (its buffer repair is off, see above) |
 | `make gds` | ECO stage, final database, DEF, netlist, SPEF and the GDS |
 | `make own-checks` | The project's own checks on the final layout; `make own-checks-selftest` shows each failing on a bad input |
-| `make handoff` | Block abstract (`build/flow/handoff/xcopy_engine.lef`) and, for SS, TT and FF, Liberty models from write_timing_model (`handoff/raw/`) corrected against the routed block into a maximum-delay and a minimum-delay view (`xcopy_engine_SS.lib`, `xcopy_engine_SS_min.lib` and so on) |
-| `make check-timing-model` | Times the routed block and a parent that holds only the models at SS, TT and FF, and fails where a port slack differs by more than 10 ps |
+| `make handoff` | Every hand-off view in `build/flow/handoff/` with `MANIFEST.tsv` (file, sha256, command, commit, run): GDS, timing netlist, netlist with supplies and physical cells for LVS, SPEF, block abstract, macro placement, and for func and shift at SS, TT and FF a maximum-delay and a minimum-delay Liberty model (`xcopy_engine_func_SS.lib`, `xcopy_engine_func_SS_min.lib` and so on) corrected against the routed block, with stand-alone constraints (`xcopy_engine_func_SS.sdc` and so on) |
+| `make check-handoff-sdc` | Times the routed block under the stand-alone constraints and under the project's own, and fails where a port slack differs by more than 0.5 ps |
+| `make check-timing-model` | Times the routed block and a parent that holds only the models, in func and shift at SS, TT and FF, and fails where a port slack differs by more than 10 ps |
 | `make signoff` | Everything through GDS and the hand-off views, the own checks and `signoff run signoff/xcopy_engine.toml --record` |
 | `make ci-flow` | The flow through global placement and `scripts/check_floorplan.py` |
 | `make early` | `signoff run --early` on the globally placed database |
