@@ -100,8 +100,11 @@ the cases marked S.
        and its fallback did not fit.
      - high
      - The outline uses the netlist with scan flops, and the columns abut the
-       north edge for any core of 168 um or more.
-     - Floorplan check in CI (passes), placed layout picture
+       north edge for any core of 168 um or more. The outline is now fixed
+       (a core of 279.936 x 199.80 um), and the floorplan stops outside 44 to
+       48 % starting utilization.
+     - Floorplan check in CI (passes; holds the database to the fixed core
+       and the band), placed layout picture
    * - DR-12
      - The staging read path and the M6 crossing of the east column were
        underestimated.
@@ -110,9 +113,11 @@ the cases marked S.
        and output register in channel B, drive submission and completion
        buses through the south band.
      - Placed timing of the staging read path, global route congestion:
-       runs ``route_03_rect_only`` (a detoured net across the columns) and
+       runs ``route_03_rect_only`` (a detoured net across the columns),
        ``route_04_frozen_rtl`` (M6 over the columns at 50 to 69 %; routed
-       setup met)
+       setup met) and ``groute_01_detours`` (route 8's detours round the
+       columns came from a clock spacing rule; without it the repair on
+       global routes ends at -6.0 ps)
    * - R2-1
      - A failing segment abandoned an earlier segment's unwritten chunk, which
        then reported good.
