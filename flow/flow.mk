@@ -160,7 +160,7 @@ HANDOFF_DIR := $(FLOW_BUILD)/handoff
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_RUN ?= $(FLOW_BUILD)
-HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/,xcopy_engine.gds xcopy_engine.v xcopy_engine.spef)
+HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/,xcopy_engine.gds xcopy_engine.v xcopy_engine.spef xcopy_engine_scan_chains.txt)
 HANDOFF_PHYSICAL := $(addprefix $(HANDOFF_DIR)/,xcopy_engine.lef xcopy_engine_lvs.v macro_placement.tsv)
 HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(addprefix $(HANDOFF_DIR)/xcopy_engine_$(mode)_$(corner),.lib _min.lib .sdc)))
@@ -176,6 +176,10 @@ $(HANDOFF_DIR)/xcopy_engine.v: $(FLOW_BUILD)/final.v
 	cp $< $@
 
 $(HANDOFF_DIR)/xcopy_engine.spef: $(FLOW_BUILD)/final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/xcopy_engine_scan_chains.txt: $(FLOW_BUILD)/scan_chains.txt
 	@mkdir -p $(@D)
 	cp $< $@
 

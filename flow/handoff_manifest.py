@@ -30,6 +30,7 @@ def views():
         "xcopy_engine.lef": "make handoff: write_abstract_lef -bloat_occupied_layers in flow/handoff_physical.tcl",
         "xcopy_engine_lvs.v": "make handoff: write_verilog -include_pwr_gnd in flow/handoff_physical.tcl",
         "macro_placement.tsv": "make handoff: flow/handoff_physical.tcl",
+        "xcopy_engine_scan_chains.txt": "make global_place: scan stitch in flow/scan_stitch.tcl, copied by make handoff",
     }
     for mode in MODES:
         for corner in CORNERS:
