@@ -9,8 +9,12 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-ROUNDS = 4
+ROUNDS = 8
 CLOSE_PS = 0.5
+
+# Each round adds this much beyond the optimism it found. Without it the shift views of route 9
+# at TT and FF still read 0.5 to 0.6 ps better after four rounds, closing in on the bar from above.
+OVERSHOOT_PS = 0.1
 
 
 def say(message):
@@ -146,7 +150,7 @@ def main():
         if worst <= CLOSE_PS:
             break
         for key, delta in left.items():
-            margins[key] = margins.get(key, 0.0) + delta
+            margins[key] = margins.get(key, 0.0) + delta + OVERSHOOT_PS
         late_file, early_file = work / f"late_{round_number}.lib", work / f"early_{round_number}.lib"
         write_model(raw, late_file, margins, "max")
         write_model(raw, early_file, margins, "min")
