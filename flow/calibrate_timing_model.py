@@ -95,8 +95,9 @@ def write_model(raw, out, margins, view):
             text = shift_values(text, ["rise_constraint", "fall_constraint"], setup)
         elif kind.startswith("hold_"):
             text = shift_values(text, ["rise_constraint", "fall_constraint"], hold)
-        elif kind in ("rising_edge", "falling_edge"):
+        elif kind in ("rising_edge", "falling_edge", "combinational", "combinational_rise", "combinational_fall"):
             # One table holds only the slowest path, so the early view takes the fastest.
+            # In shift mode the test bypass of the reset synchronizers gives port-to-port arcs.
             text = shift_values(text, ["cell_rise", "cell_fall"], setup if view == "max" else -hold)
         result.append(text)
     out.write_text("".join(result))
