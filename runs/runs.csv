@@ -30,3 +30,7 @@ route_08_names_fanout (ECO swaps),ECO threshold swaps (extracted; hold at FF bef
 route_08_names_fanout (sign-off),whole sign-off run (worst of SS/TT/FF; hold at FF),4.3,0.0,0.2,0,0,14275.3
 groute_01_detours G1 (repair on global routes),global route repaired (global-route wires; hold at FF),-6.0,-81.7,6.6,0,n/a,n/a
 groute_01_detours T1 (repair on global routes),global route repaired (global-route wires; hold at FF),-7.1,-43.6,0.3,0,n/a,n/a
+route_09_clock_spacing (repair on global routes),global route repaired (global-route wires; hold at FF),-6.0,-81.7,6.6,0,n/a,n/a
+route_09_clock_spacing (detailed route),detailed route (extracted; hold at FF),-14.0,-251.0,2.4,0,0,n/a
+route_09_clock_spacing (ECO swaps),ECO threshold swaps (extracted; hold at FF alone),14.0,0.0,2.4,0,0,n/a
+route_09_clock_spacing (sign-off),whole sign-off run of make signoff (worst of SS/TT/FF; hold at FF),14.0,0.0,2.4,0,0,14204.3

@@ -1,16 +1,16 @@
 name,figure,value
 xcopy_engine,bench_cycles,35334
 xcopy_engine,bench_staged_bytes_per_cycle,32
-xcopy_engine,cell_area_um2,14275.3
+xcopy_engine,cell_area_um2,14204.3
 xcopy_engine,core_area_um2,55931.2
 xcopy_engine,die_area_um2,56972.1
 xcopy_engine,excepted_endpoints,7964
 xcopy_engine,exceptions,8
-xcopy_engine,hold_slack_ns,0.00022
+xcopy_engine,hold_slack_ns,0.002413
 xcopy_engine,max_delays_ns,11.111
 xcopy_engine,period_ns,1.111
-xcopy_engine,power_mw,72.8484
-xcopy_engine,setup_slack_ns,0.004332
+xcopy_engine,power_mw,72.4303
+xcopy_engine,setup_slack_ns,0.013995
 xcopy_engine,synth_cells,90868
 xcopy_engine,timed_endpoints,72260
-xcopy_engine,wire_length_um,849700
+xcopy_engine,wire_length_um,835375
