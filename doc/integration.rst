@@ -286,9 +286,9 @@ blocks M1 to M7 over the outline, and M7 is the top metal of the stack, so
 your channels must carry every bus round the block. Because the host streams
 leave the west edge and the drive ports the east edge, a path from one side
 to the other passes the north or the south end of the block. Treat the whole
-outline as blocked. In the abstract written from route 8 the blockages end
-at y = 201.821 um, 0.139 um short of the north edge, so keep your wires out
-of that strip as well.
+outline as blocked. In the abstract written from route 9 the blockages end
+at y = 201.491 um on every layer, 0.469 um short of the north edge, so keep
+your wires out of that strip as well.
 
 Macro placement
 ---------------
@@ -420,9 +420,7 @@ centre. The easternmost VSS strap (x = 279.792 um) lies under no bump and is
 fed through the mesh alone.
 
 The limit is a static drop of 3 % of 0.63 V at SS (18.9 mV) on each rail.
-The block's sign-off run on route 8 gave the figures below. Route 9 has the
-same grid and the same feed points, and its drop was not analysed for these
-notes.
+The block's sign-off run on route 9 gave the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -434,7 +432,7 @@ notes.
      - 2.54 % (16.0 mV)
      - The north segment queue macro, at (77.4, 190.1) um
    * - VSS
-     - 2.63 % (16.6 mV)
+     - 2.60 % (16.4 mV)
      - A clock leaf buffer by the east edge, at (278.0, 125.3) um
 
 If your supply lands elsewhere, the drop changes, and the trials recorded
@@ -450,6 +448,11 @@ on the layout named, so compare figures of the same layout only.
      - VDD
      - VSS
      - Record
+   * - As delivered
+     - route 9
+     - 2.54 %
+     - 2.60 %
+     - ``route_09_clock_spacing``
    * - As delivered
      - route 8
      - 2.54 %
@@ -786,9 +789,10 @@ The late arrival serves ``-max`` and the early arrival ``-min``. Because the
 arrival differs by corner, there is one file for each mode and corner, and
 each file names its reference registers and arrivals in its header. In the
 functional mode at SS, for example, the reference register of ``core_clk``
-sees the clock 294.13 ps late and 251.75 ps early. A host input then has
-``set_input_delay 739.1338 -clock core_clk -max`` (445 + 294.13) and a host
-output ``set_output_delay 150.8662 -clock core_clk -max`` (445 - 294.13).
+sees the clock 294.49 ps late and 251.57 ps early on route 9. A host input
+then has ``set_input_delay 739.4898 -clock core_clk -max`` (445 + 294.49)
+and a host output ``set_output_delay 150.5102 -clock core_clk -max``
+(445 - 294.49).
 The minimum output delays are therefore negative. The arrivals hold for this
 layout only, so the files are written again whenever the routed block
 changes.
@@ -799,7 +803,7 @@ are loaded with 8 fF.
 
 ``make check-handoff-sdc`` times the routed block under the block's own
 constraints and under the stand-alone ones, in both modes at SS, TT and FF,
-and fails where a port slack differs by more than 0.5 ps. On route 8 the
+and fails where a port slack differs by more than 0.5 ps. On route 9 the
 largest difference was 0.01 ps, over 2,574 port slacks in each corner of the
 functional mode and 2,572 in each corner of the shift mode.
 
@@ -816,11 +820,13 @@ Timing the block in a parent
 ----------------------------
 
 Time the block flat for sign-off: read ``final.v`` with the parent's netlist
-and ``final.spef`` for its instance. The block meets setup at SS by 4.3 ps
-and hold at FF by 0.2 ps in its own sign-off (route 8), so it leaves no
-margin for the differences that flat timing in a parent brings. Note that the
-flow's ``final.spef`` reads the worst hold path at FF, from
-``host_cmd_tuser[31]``, 4 ps worse than the sign-off extraction does.
+and ``final.spef`` for its instance. The block meets setup at SS by 14.0 ps
+and hold at FF by 2.4 ps in its own sign-off (route 9), so it leaves little
+margin for the differences that flat timing in a parent brings. The flow's
+``final.spef`` and sign-off's extraction are equal net for net; the port
+budgets, though, depend on the register nearest the mean clock arrival, and
+that register is found only once the parasitics are read, so read the SPEF
+before the constraints.
 
 Each mode has two Liberty models at each corner:
 ``xcopy_engine_MODE_CORNER.lib`` for maximum delays and setup, and
@@ -853,8 +859,8 @@ Each margin is one figure over its whole table, so the models are exact at
 the block's own port conditions (inputs without a driver, outputs at 3 or
 8 fF) and estimates away from them. ``make check-timing-model`` times the
 block and the models again in both modes at SS, TT and FF and fails where a
-port slack differs by more than 10 ps. On route 8 no port slack differed
-by more than 0.5 ps in either mode at any corner. Because it uses the same
+port slack differs by more than 10 ps. On route 9 no port slack differed
+by more than 0.5 ps in either mode at any corner (``runs/handoff_01_route_09.rst``). Because it uses the same
 conditions as the correction, it shows that the models carry their margins,
 not how they behave at other loads and slews. Time the block flat for
 sign-off.

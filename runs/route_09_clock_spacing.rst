@@ -35,6 +35,27 @@ had gained 36.5 ps, and left -14.0 ps at SS before the ECO stage, against
 the aim of about 11 ps (1 % of the period). The ECO stage then needed 26
 threshold swaps (route 8: 270).
 
+Why the detailed route lost 8 ps
+--------------------------------
+
+Both before and after the detailed route the worst setup paths at SS run
+from the parser's body register ``held_body`` into the target table
+(``u_desc_parser.g_target[N].target_q``), whose registers sit behind the
+table's clock gates. Timed at SS on the global routes of ``6_2_hold.odb``
+and on the extraction of ``7_routed.odb``:
+
+.. code-block:: text
+
+                          launch clock   data path   capture clock   slack
+   global routes          347.3 ps       1015.3 ps   289.2 ps        -6.0 ps   (held_body[52] -> g_target[7].target_q[1])
+   extracted, routed      291.8 ps       1033.6 ps   248.2 ps        -14.0 ps  (held_body[48] -> g_target[4].target_q[12])
+
+The gated capture clock arrives 44 to 58 ps before the launching register's,
+so these paths lose that much to skew, and the routed wires added 18 ps to
+a data path of about 1.03 ns. Moving the target table's gated branches later
+in the tree (useful skew) or shortening that data path is the next step;
+neither was tried in this run.
+
 Sign-off
 --------
 
