@@ -85,14 +85,16 @@ the cases marked S.
        at the north segment queue macro (run ``route_05_closure``); with
        groups of seven, wider macro M5 straps and the bump lattice moved
        north (trials in ``ir_01_strap_groups`` and ``ir_02_bump_origin``)
-       VDD is 2.54 % and VSS 2.55 % (run ``route_06_ir_slew_hold``)
+       VDD is 2.54 % and VSS 2.55 % (run ``route_06_ir_slew_hold``); on the
+       signed-off layout VDD is 2.54 % and VSS 2.60 % (run
+       ``route_09_clock_spacing``, and the release run)
    * - DR-10
      - A hand trunk with a gate per tracker entry missed the skew target.
      - high
      - The tree builder builds the whole tree, the tracker is gated in groups
        of eight, port slices are not gated.
-     - Own insertion and skew check on the routed layout: 320.1 ps and
-       61.5 ps at SS (run ``route_06_ir_slew_hold``). The tree is the flow's own
+     - Own insertion and skew check on the routed layout: 316.9 ps and
+       56.6 ps at SS (run ``route_09_clock_spacing``). The tree is the flow's own
        builder's, not the stock tree builder's (runs ``cts_03_own_tree``,
        ``cts_04_flow_tree``)
    * - DR-11
