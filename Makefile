@@ -4,7 +4,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: all bench model refcheck early picture routed-picture clean signoff release check-power-sources
+.PHONY: all bench model refcheck early picture routed-picture clean signoff release check-power-sources \
+  signoff-xcopy_engine signoff-xcopy_engine_eco1 release-xcopy_engine release-xcopy_engine_eco1 eco1-bench eco1-ci
 
 all: place
 
@@ -21,24 +22,60 @@ model:
 
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco1.mk
 
 # constraints and taps on the globally placed design
 early: build/flow/4_1_global.odb
 	signoff run signoff/xcopy_engine.toml --early build/flow/4_1_global.odb
 
-# Sign-off: every stage to GDS, the project's own checks, then the sign-off command
-# Both parts run whatever the other gives, and the target fails if either does.
-signoff: $(FLOW_BUILD)/final.gds check-power-sources handoff
+# Bench of the ECO level on the patched copy, with coverage and mutants, and its part in CI
+eco1-bench: $(ECO_SRC)/design.json
+	signoff run signoff/xcopy_engine_eco1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/eco1_bench
+
+eco1-ci: $(ECO_SRC)/design.json
+	signoff run signoff/xcopy_engine_eco1.toml --only lock,design,bench -j $(THREADS) --out build/signoff/eco1_ci
+
+# Sign-off of both levels: release 1.0 from every stage to GDS, its hand-off views, own checks and
+# sign-off run, beside the ECO's build; then the ECO's own checks and sign-off run. The two runs
+# record into runs/signoff.csv one after the other. A part runs whatever the others give, and
+# the target fails if any does.
+SIGNOFF_JOBS ?= 6
+signoff:
 	status=0; \
-	$(MAKE) own-checks || status=1; \
-	signoff run signoff/xcopy_engine.toml -j $(THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory -j 3 -k signoff-xcopy_engine eco1-handoff eco1-patch || status=1; \
+	$(MAKE) --no-print-directory signoff-xcopy_engine_eco1 || status=1; \
 	exit $$status
 
-# Release: the same build and own checks, then the release bars, where nothing may be open
-release: $(FLOW_BUILD)/final.gds check-power-sources handoff
+signoff-xcopy_engine: $(FLOW_BUILD)/final.gds check-power-sources handoff
 	status=0; \
-	$(MAKE) own-checks || status=1; \
-	signoff run signoff/xcopy_engine.toml -j $(THREADS) --release || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/xcopy_engine.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	exit $$status
+
+signoff-xcopy_engine_eco1: eco1-handoff eco1-patch
+	status=0; \
+	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
+	signoff run signoff/xcopy_engine_eco1.toml -j $(THREADS) --record || status=1; \
+	exit $$status
+
+# Release: the same builds and own checks, then the release bars of both levels, where nothing
+# may be open
+release:
+	status=0; \
+	$(MAKE) --no-print-directory -j 3 -k release-xcopy_engine eco1-handoff eco1-patch || status=1; \
+	$(MAKE) --no-print-directory release-xcopy_engine_eco1 || status=1; \
+	exit $$status
+
+release-xcopy_engine: $(FLOW_BUILD)/final.gds check-power-sources handoff
+	status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/xcopy_engine.toml -j $(SIGNOFF_JOBS) --release || status=1; \
+	exit $$status
+
+release-xcopy_engine_eco1: eco1-handoff eco1-patch
+	status=0; \
+	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
+	signoff run signoff/xcopy_engine_eco1.toml -j $(THREADS) --release || status=1; \
 	exit $$status
 
 # The feed points in the sign-off configuration are a committed copy of the grid stage's list

@@ -449,14 +449,34 @@ bits 31:0), and an NVMe Copy adds a third beat, its source range entry.
      - Starting LBA
      - Starting destination LBA
    * - 12
-     - Bits 15:0: number of blocks less one
-     - 0 (one range, format 0)
+     - Bits 15:0: number of blocks less one. Bit 30: Force Unit Access
+       (write). Bit 31: Limited Retry (read).
+     - Bits 7:0: 0 (one range, format 0). Bit 30: Force Unit Access. Bit 31:
+       Limited Retry.
    * - 13 to 15
      - 0
      - 0
 
 The source range entry beat holds the source LBA in bytes 8 to 15 and the
 number of blocks less one in bytes 16 and 17; its other bytes are 0.
+
+Bits 30 and 31 of dword 12 come from CONTROL. A write and a Copy carry FUA in
+bit 30, and a read and a Copy carry LR in bit 31. The bit that a command kind
+does not carry is 0, and nothing else in a command depends on CONTROL.
+CONTROL is sampled once for each segment, when the translator takes the
+segment, so every command of one segment carries the same two bits. A segment
+can be taken a whole credit round trip before its first command leaves, so
+the outcome of a CONTROL write is given at the ports:
+
+- A segment whose descriptor ends on a ``host_cmd`` beat accepted after the
+  write's ``apb_pready`` carries the new bits. For a token list, the
+  descriptor is the range descriptor that makes the segment.
+- A segment whose first command left ``drv_sq`` before the write's access
+  began (the first cycle of ``apb_psel``) carries the old bits.
+- Any other segment carries either, the same on all of its commands.
+
+Release 1.0 has no CONTROL register, and its commands have bits 31:16 of
+dword 12 at 0.
 
 The command identifier is ``{7'b0, write, epoch, tag[6:0]}``. ``tag`` is the
 tracker entry, ``write`` is 1 only for the write of a staged chunk, and
@@ -548,6 +568,12 @@ ends with ``apb_pslverr``. Reserved bits read 0 and ignore writes.
      - RW
      - 0400h
      - Bits 15:0: inactivity timeout in ticks for a POPULATE TOKEN that gives 0
+   * - 01Ch
+     - CONTROL
+     - RW
+     - 0
+     - Bit 0: FUA, Force Unit Access on staged writes and Copies. Bit 1: LR,
+       Limited Retry on staged reads and Copies. Bits 31:2 are reserved.
    * - 020h
      - DROPPED_COMPLETIONS
      - RO, write clears
@@ -598,7 +624,12 @@ ends with ``apb_pslverr``. Reserved bits read 0 and ignore writes.
 
 Designator byte 0 is byte 8 of the target descriptor, the first byte of the
 NAA designator. A counter write and an event in the same core cycle leave the
-counter at 0, and a write clears a counter whatever its data. Writes to ID,
+counter at 0, and a write clears a counter whatever its data. CONTROL is in
+the core domain like COPY_LIMIT, and an access to it waits for the handshake.
+From release 1.1 on, 01Ch is listed; in release 1.0 an access to it ends with
+``apb_pslverr``. With CONTROL at 0, every port behaves in functional mode as
+in release 1.0, cycle for cycle, apart from an access to 01Ch and the core
+register access that waits behind it. Writes to ID,
 STATUS and OCCUPANCY are ignored without an error. A designator table write
 takes effect in the core cycle after the handshake performs it, before
 ``apb_pready``. A target descriptor resolved from that cycle on sees the new

@@ -40,6 +40,7 @@ check-floorplan: $(FLOW_BUILD)/4_placed.odb
 
 # A stage reruns only when the content of its inputs changes: each .inputs file holds
 # their checksums and is rewritten only when one of them differs
+FLOW_INPUTS_RULE := 1
 FORCE:
 $(FLOW_BUILD)/%.inputs: FORCE
 	@mkdir -p $(@D) $(FLOW_LOGS)
@@ -152,72 +153,5 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.inputs
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_LOGS)/gds.log
 	test -s $@
 
-# Hand-off views
-# Each timing view is written in a run of its own for one mode and one corner, because with
-# several corners loaded the fast model takes the slow delays
-.PHONY: handoff check-handoff-sdc
-HANDOFF_DIR := $(FLOW_BUILD)/handoff
-HANDOFF_MODES := func shift
-HANDOFF_CORNERS := SS TT FF
-HANDOFF_RUN ?= $(FLOW_BUILD)
-HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/,xcopy_engine.gds xcopy_engine.v xcopy_engine.spef xcopy_engine_scan_chains.txt)
-HANDOFF_PHYSICAL := $(addprefix $(HANDOFF_DIR)/,xcopy_engine.lef xcopy_engine_lvs.v macro_placement.tsv)
-HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(addprefix $(HANDOFF_DIR)/xcopy_engine_$(mode)_$(corner),.lib _min.lib .sdc)))
-handoff: $(HANDOFF_DIR)/MANIFEST.tsv
-
-# Layout, netlist and parasitics as the flow wrote them
-$(HANDOFF_DIR)/xcopy_engine.gds: $(FLOW_BUILD)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/xcopy_engine.v: $(FLOW_BUILD)/final.v
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/xcopy_engine.spef: $(FLOW_BUILD)/final.spef
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/xcopy_engine_scan_chains.txt: $(FLOW_BUILD)/scan_chains.txt
-	@mkdir -p $(@D)
-	cp $< $@
-
-# Abstract, netlist for LVS and macro placement
-$(FLOW_BUILD)/handoff_physical.inputs: $(FLOW_BUILD)/final.odb flow/handoff_physical.tcl $(FLOW_SETTINGS)
-
-$(HANDOFF_PHYSICAL) &: $(FLOW_BUILD)/handoff_physical.inputs
-	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_LOGS)/handoff_physical.log flow/handoff_physical.tcl
-
-# Timing models and stand-alone constraints
-# Each model gets the margins by which it reads better than the routed block at a port, and
-# an early view (_min) for the minimum delays and hold checks
-$(FLOW_BUILD)/handoff.inputs: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(SDC_FILES) /opt/signoff/sdc.tcl \
-  flow/handoff.tcl $(FLOW_SETTINGS) $(LATE_SETTINGS)
-CALIBRATION_INPUTS := flow/calibrate_timing_model.py scripts/port_slacks.tcl scripts/check_timing_model.py scripts/checklib.py
-define handoff_timing
-$$(addprefix $$(HANDOFF_DIR)/raw/xcopy_engine_$(1)_$(2),.lib .sdc .arrivals) &: $$(FLOW_BUILD)/handoff.inputs
-	$$(FLOW_ENV) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) $$(OPENROAD) -log $$(FLOW_LOGS)/handoff_$(1)_$(2).log flow/handoff.tcl
-
-$$(HANDOFF_DIR)/xcopy_engine_$(1)_$(2).sdc: $$(HANDOFF_DIR)/raw/xcopy_engine_$(1)_$(2).sdc flow/handoff_sdc.py
-	$$(FLOW_PYTHON) flow/handoff_sdc.py $$< $$(HANDOFF_DIR)/raw/xcopy_engine_$(1)_$(2).arrivals $$@ --mode $(1) --corner $(2)
-
-$$(HANDOFF_DIR)/calibrate_$(1)_$(2).inputs: $$(HANDOFF_DIR)/raw/xcopy_engine_$(1)_$(2).lib $$(HANDOFF_DIR)/xcopy_engine.lef \
-  $$(FLOW_BUILD)/final.v constraints/$(1).sdc $$(CALIBRATION_INPUTS)
-
-$$(HANDOFF_DIR)/xcopy_engine_$(1)_$(2).lib $$(HANDOFF_DIR)/xcopy_engine_$(1)_$(2)_min.lib &: $$(HANDOFF_DIR)/calibrate_$(1)_$(2).inputs
-	$$(FLOW_ENV) $$(FLOW_PYTHON) flow/calibrate_timing_model.py $$(HANDOFF_DIR)/raw/xcopy_engine_$(1)_$(2).lib \
-	  $$(HANDOFF_DIR)/xcopy_engine_$(1)_$(2).lib --corner $(2) --sdc constraints/$(1).sdc --database $$(FLOW_BUILD)/final.odb \
-	  --spef $$(FLOW_BUILD)/final.spef --netlist $$(FLOW_BUILD)/final.v --abstract $$(HANDOFF_DIR)/xcopy_engine.lef \
-	  --work $$(HANDOFF_DIR)/calibrate_$(1)_$(2) --threads $$(FLOW_THREADS)
-endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing,$(mode),$(corner)))))
-
-# Manifest, written again on every run since the commit may have moved
-$(HANDOFF_DIR)/MANIFEST.tsv: $(HANDOFF_COPIES) $(HANDOFF_PHYSICAL) $(HANDOFF_TIMING) flow/handoff_manifest.py FORCE
-	$(FLOW_PYTHON) flow/handoff_manifest.py $(HANDOFF_DIR) --database $(FLOW_BUILD)/final.odb --run "$(HANDOFF_RUN)"
-
-# Stand-alone constraints against the block's own, on the routed block
-check-handoff-sdc: handoff
-	$(FLOW_PYTHON) scripts/handoff_check_sdc.py $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(HANDOFF_DIR) \
-	  --modes func,shift --corners SS,TT,FF --work $(FLOW_BUILD)/handoff_check_sdc --report $(FLOW_BUILD)/reports/handoff_sdc.rpt
+# Hand-off views, also written for the ECO level's folder
+include flow/handoff.mk

@@ -15,8 +15,52 @@ file mkdir $handoff_dir
 # Write the abstract
 # Every layer that holds a shape is blocked over the whole block, so that the top level routes
 # only to the pins.
-write_abstract_lef -bloat_occupied_layers $handoff_dir/xcopy_engine.lef
-puts "flow: wrote handoff/xcopy_engine.lef"
+set abstract $handoff_dir/xcopy_engine.lef
+write_abstract_lef -bloat_occupied_layers $abstract
+
+# Widen the obstructions to the die
+# write_abstract_lef gives each occupied layer the bounding box of the block's shapes, not the die.
+# The north edge has no pins, so that box stopped at the highest wire in the strip above the core,
+# and the rectangles are replaced by the die box so that the top level never routes over the strip.
+set die [$block getDieArea]
+if {[$die xMin] != 0 || [$die yMin] != 0} {
+  error "flow: the die starts at [$die xMin] [$die yMin], and the abstract puts its origin at 0 0"
+}
+set digits [expr {int(ceil(log10($dbu)))}]
+set die_rect [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+  string trimright [string trimright [format %.*f $digits [expr {double($value) / $dbu}]] 0] .
+}]
+set handle [open $abstract]
+set lines [split [string trimright [read $handle] \n] \n]
+close $handle
+set section ""
+set layers 0
+set widened {}
+foreach line $lines {
+  set words [regexp -all -inline {\S+} $line]
+  if {$section eq "" && $words eq "OBS"} {
+    set section OBS
+  } elseif {$section eq "OBS" && [lindex $words 0] eq "RECT"} {
+    if {[lindex $words end] ne ";" || [llength $words] != 6} {
+      error "flow: cannot read the obstruction line '$line' of $abstract"
+    }
+    set line "[string range $line 0 [string first RECT $line]+3]  [join $die_rect] ;"
+  } elseif {$section eq "OBS" && [lindex $words 0] eq "LAYER"} {
+    incr layers
+  } elseif {$section eq "OBS" && $words eq "END"} {
+    set section done
+  } elseif {$section eq "OBS"} {
+    error "flow: cannot read the obstruction line '$line' of $abstract"
+  }
+  lappend widened $line
+}
+if {$section ne "done" || !$layers} {
+  error "flow: $abstract has no obstruction section with a layer"
+}
+set handle [open $abstract w]
+puts $handle [join $widened \n]
+close $handle
+puts "flow: wrote handoff/xcopy_engine.lef, $layers layers blocked over the die ([join $die_rect])"
 
 # Write the netlist for LVS
 # The supply pins are written out, and the fill, decap, tap and tie cells stay in.

@@ -20,9 +20,11 @@ SCAN_CHAINS ?= build/flow/scan_chains.txt
 SYNTH_NETLIST ?= build/flow/synth.v
 PLACED_ODB ?= build/flow/4_placed.odb
 FLOORPLAN_REPORT ?= build/flow/reports/floorplan.rpt
+FINAL_DEF ?= build/flow/final.def
+HANDOFF_LEF ?= build/flow/handoff/xcopy_engine.lef
 
 # One command for each check
-OWN_CHECKS := scan_shift reset_x slvt_share clock_tree upper_layers utilization clock_slew
+OWN_CHECKS ?= scan_shift reset_x slvt_share clock_tree upper_layers utilization clock_slew abstract
 OWN_COMMAND_scan_shift = $(OWN_PYTHON) scripts/check_scan_shift.py $(FINAL_NETLIST) $(SCAN_CHAINS)
 OWN_COMMAND_reset_x = $(OWN_PYTHON) scripts/check_reset_x.py $(SYNTH_NETLIST)
 OWN_COMMAND_slvt_share = $(OWN_PYTHON) scripts/check_slvt_share.py $(FINAL_ODB)
@@ -30,6 +32,7 @@ OWN_COMMAND_clock_tree = $(OWN_PYTHON) scripts/check_clock_tree.py $(FINAL_ODB) 
 OWN_COMMAND_upper_layers = $(OWN_KLAYOUT_PYTHON) scripts/check_upper_layers.py $(FINAL_GDS)
 OWN_COMMAND_utilization = $(OWN_PYTHON) scripts/check_utilization.py $(FINAL_ODB) --placed $(PLACED_ODB) \
   --floorplan-report $(FLOORPLAN_REPORT)
+OWN_COMMAND_abstract = $(OWN_PYTHON) scripts/check_abstract.py $(HANDOFF_LEF) --def $(FINAL_DEF)
 OWN_COMMAND_clock_slew = $(OWN_PYTHON) scripts/check_clock_slew.py $(FINAL_ODB) \
   --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc \
   --spef SS=$(FINAL_SPEF_SS) --spef TT=$(FINAL_SPEF_TT) --spef FF=$(FINAL_SPEF_FF) --threads 3
