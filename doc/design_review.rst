@@ -189,3 +189,122 @@ the cases marked S.
      - The core side refuses a request that is already up when it leaves
        reset, and the refusal travels with the acknowledge.
      - Bench ``resets``
+
+First functional ECO
+--------------------
+
+The work order of the first functional ECO (the CONTROL register, plan,
+First functional ECO) was reviewed the same way before any work on it, and
+the cases ECO-A to ECO-H changed the work order. The change itself then had
+its own review, whose cases are marked ECO-R.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-A
+     - A segment taken while it waits about 600 cycles for a credit behind
+       another has already sampled CONTROL, so a write in that time reaches
+       none of its commands, and "the next segment takes the new bits" fails.
+     - high
+     - The specification states the outcome at the ports: a segment whose
+       descriptor ends after the write's ``apb_pready`` carries the new bits,
+       one whose first command left before the write began carries the old
+       bits, and any other carries either, the same on all of its commands.
+     - Bench ``control`` (writes against taken, queued and later segments)
+   * - ECO-B
+     - The CONTROL flops sit by the register block on the south edge, where
+       chain 7 runs, and chain 7 holds apb_clk flops without a lockup latch.
+     - high
+     - New flops join the nearest chain of their own clock, chains 0 to 6.
+     - Own check ``scan_shift`` and sign-off ``crossings`` on the ECO's layout
+   * - ECO-C
+     - Routing, fill and extraction first and hold repair after leave the
+       repair buffers without a site or wires, and a database saved after
+       extraction loses the router's patches.
+     - high
+     - Repair on estimated wires before the incremental route, refill, save
+       before extraction, and swap only within the footprint after routing.
+     - Sign-off ``routing`` and ``drc`` on the ECO's layout
+   * - ECO-D
+     - Release 1.0's detailed route stage fills every empty site, so new cells
+       have nowhere to go without removing cells of 1.0.
+     - medium
+     - The fill and decap cells under the new cells are removed and the gaps
+       refilled; the refill is counted apart from the cells added.
+     - Sign-off ``frozen`` and the ECO level's goals
+   * - ECO-E
+     - Only registers keep their names between two syntheses, so a difference
+       by name marks most cells as changed or misses changed gates such as the
+       TOKEN_TIMEOUT write that 01Ch must no longer take.
+     - high
+     - The change is a gate-level patch that matches registers and ports by
+       name and compares the cone that feeds each, proved by equivalence
+       against the synthesis of the patched RTL.
+     - Sign-off ``equiv`` and ``rtl`` on the ECO level; own check ``patch``
+   * - ECO-F
+     - Both levels' sign-off runs with ``--record`` write ``runs/signoff.csv``
+       at once.
+     - medium
+     - Each records under its own level name, one after the other.
+     - ``make signoff`` (the ECO's run starts when release 1.0's has ended)
+   * - ECO-G
+     - Correcting the abstract changes what a rebuild of release 1.0 writes.
+     - low
+     - Only the scripts up to GDS are frozen; the corrected abstract is
+       written for both levels, and the README says that release 1.0's
+       released abstract had the strip.
+     - Own check ``abstract`` and the hand-off manifest of both levels
+   * - ECO-H
+     - A core register access right after an access to 01Ch waits for its
+       handshake, and the chains that gain flops shift out differently, so
+       "every port as in 1.0" was too broad.
+     - medium
+     - The claim is for functional mode with CONTROL at 0, apart from an
+       access to 01Ch and the access that waits behind it.
+     - Release 1.0's ten bench runs on the patched copy
+
+The review of the change worked six cases through the patched RTL, reading it
+and simulating it against release 1.0 cycle for cycle: a CONTROL write whose
+core-side access is performed in the cycle the translator takes a segment
+and in the cycles either side, a write while a sampled segment waits for
+credits and while chunks of two segments share the staging slots, writes and
+accesses before, during and in the first cycle after a core reset and an APB
+reset, the two bits on each of the three command kinds and on the source
+range entry beat, every port with CONTROL at 0 and at each other value
+forced, and the register's reset value, reserved bits and clock gate. It
+found no failing case. It raised two points on the specification that hold
+for release 1.0 as well and were not changed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Id
+     - Case
+     - Severity
+     - Outcome
+     - Covered by
+   * - ECO-R1
+     - An access waiting when a core reset starts ends with ``apb_pslverr``
+       at the fourth ``apb_clk`` rising edge after ``core_rst_n`` falls (30.5
+       to 39.8 ns), where the specification says within three cycles without
+       saying where the count starts.
+     - low
+     - Open: the wording is release 1.0's; the bench allows four edges.
+     - Bench ``resets`` and ``control``
+   * - ECO-R2
+     - A core register access that starts in the first ``apb_clk`` cycle
+       after the core has left reset still ends with ``apb_pslverr``, since
+       the APB side sees the reset's end through its synchronizer; the
+       specification speaks only of accesses during the reset.
+     - low
+     - Open: the behaviour is release 1.0's and is safe; the specification
+       does not yet say that core accesses end with an error until STATUS
+       bit 0 reads 0.
+     - Bench ``control`` (accesses swept across the reset's end)

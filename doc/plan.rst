@@ -482,3 +482,134 @@ Most of the size is flip-flops (16,617), of which the 64 status entries of
 64 bits, the 16-entry designator table, the two-beat parser window and the
 256-bit port slices and staging registers make up the greater part. The
 clock tree and hold buffers will add to the placed count.
+
+First functional ECO
+--------------------
+
+Release 1.1 is release 1.0 with one change made as a functional ECO: the
+CONTROL register, whose FUA and LR bits set Force Unit Access and Limited
+Retry in dword 12 of the drive commands (Interface specification, Registers
+and Drive commands). Release 1.0's RTL, constraints, flow scripts up to GDS
+and sign-off configuration stay as they are, so ``make`` still rebuilds its
+database. The RTL, bench and model changes are patches in ``eco/``, which
+``eco/apply.sh`` applies to a copy under ``build/eco1/src``.
+
+The RTL change adds 15 flip-flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Unit
+     - Clock
+     - Role
+   * - ``control[1:0]``
+     - Registers
+     - Configuration clock gate
+     - CONTROL, written with COPY_LIMIT's gate at address bits 1:0 = 3
+   * - ``fua``, ``retry``
+     - Translator
+     - core_clk
+     - The two bits, sampled when the translator takes a segment
+   * - ``command_fua``, ``command_retry``
+     - Translator
+     - core_clk
+     - The command register's bits (FUA only on a Copy)
+   * - ``g_slot[i].fua_q`` (8)
+     - Completion tracker
+     - Slot clock gates
+     - FUA of each staged chunk, written at its grant with its write fields
+   * - ``write_fua_q``
+     - Completion tracker
+     - core_clk
+     - FUA of the staged write being issued
+
+The submission mux sets bit 30 of dword 12 from the selected command's FUA and
+bit 31 from the translator's LR, which a staged write never carries. The
+register block's APB side takes 01Ch as a core register, the core side no
+longer writes TOKEN_TIMEOUT at address bits 1:0 = 3, and the read multiplexer
+returns CONTROL at 01Ch.
+
+Gate-level patch
+~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized by the frozen script and settings. The mapper
+numbers every gate and net afresh, so the two netlists can't be compared by
+name; only the registers keep theirs. ``eco/control_patch.py`` matches
+registers and ports by name and simulates release 1.0's final netlist and the
+new synthesis on the same random patterns, then again on the patterns that
+showed a change, repeated with a few bits flipped, so that a change under a
+rare condition (the one address 01Ch) is seen too. Every register whose next
+state differs is patched in one of two ways:
+
+- An override keeps release 1.0's next-state net and replaces it where a
+  condition holds (D = condition ? value : old D), with the condition and the
+  value taken from the new synthesis's cone.
+- A copy of the register's cone from the new synthesis, back to registers,
+  ports and nets of release 1.0 that carry the same values on every pattern.
+
+The cheaper of the two is taken. New flip-flops are scan flip-flops, clocked
+from the leaf net of the nearest release 1.0 flip-flop under the same clock
+gate or port, and stitched into the nearest chain of core_clk (chains 0 to 6,
+never chain 7, which holds the apb_clk flip-flops and has no lockup latch),
+ahead of that chain's next flip-flop, whose hold buffers they take over. Gates
+of release 1.0 left without a load are removed. The patch is committed as
+``eco/control_patch.tcl`` with the new chain order, and the sign-off's
+rebuilt check holds both equal to what the script writes again. Sign-off's
+``equiv`` proves the ECO's netlist against the synthesis of the patched RTL,
+and the own check ``patch`` compares the two netlists register by register on
+the same patterns.
+
+Layout
+~~~~~~
+
+The ECO stage (``eco/eco1_stage.tcl``) reads release 1.0's ``final.odb``,
+applies the patch, and repairs slew, setup and hold on estimated wires with
+every net that the patch left alone held, so that only the patch's nets are
+buffered. A repair may swap the threshold flavour of a release 1.0 cell, and a
+resize that would widen one is taken back. Each new cell then goes into the
+nearest gap of fill, decap and free sites, and the fill and decap cells under
+it are removed; every other cell stays where release 1.0 put it. The route
+stage (``eco/eco1_route.tcl``) removes the wires of every touched net, holds
+every other routed net as special shapes that the routers keep clear of and
+never move, and routes the touched nets globally and in detail. Their wiring
+is then spliced into the layout that keeps every other net's wires as they
+were (``eco/splice_def.py``), and the merge stage (``eco/eco1_merge.tcl``)
+refills the gaps and saves the routed database before any extraction.
+Release 1.0's own ECO scripts then extract, swap threshold flavours against
+the last misses, check hold at FF and setup at SS each alone, and write the
+final views, in the ECO's folder ``build/eco1/flow``.
+
+The router could not take the incremental route that release 1.0's own ECO
+stage uses. After an incremental global route it took up nets that the patch
+had not touched and stopped on pins without an access point (DRT-1231), and
+with those nets' wires removed too its violations grew from 2,861 to 21,414
+within the first pass. Held as special shapes, the untouched nets stay as
+they are, but the global router does not see those shapes, so the first
+detailed pass left 12,201 violations on the touched nets, which the later
+passes bring down slowly (run ``eco1_01_control_register``).
+
+Targets
+~~~~~~~
+
+The ECO's sign-off configuration holds release 1.0's database to its ports,
+pins, pin order, outline and placement. Its ``except`` list names only the
+gates that the patch removes; the fill and decap cells that the new cells
+displace are not judged by the placement keep, and the route stage counts the
+refill apart. The goals are derived from what the patch and its repairs need:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - ``cells_moved``
+     - 0
+     - No cell of release 1.0 moves
+   * - ``cells_added``
+     - at most 1,004
+     - Twice the patch's cells and repair buffers (502: 469 copied or override cells, 15 flip-flops and 18 repair buffers)
+   * - ``nets_rerouted``
+     - at most 3,196
+     - Twice the nets that the patch touches (1,598)

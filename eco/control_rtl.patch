@@ -1,6 +1,6 @@
 diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
---- a/rtl/apb_regs.sv	2026-12-27 22:20:31.012401963 +0000
-+++ b/rtl/apb_regs.sv	2026-12-27 22:27:39.727379973 +0000
+--- a/rtl/apb_regs.sv
++++ b/rtl/apb_regs.sv
 @@ -23,6 +23,7 @@
    output logic [15:0]   copy_limit,
    output logic [15:0]   timer_prescale,
@@ -42,8 +42,8 @@ diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
          4'h9: read_value = {16'd0, packets_dropped};
          4'hA: read_value = segments_retired;
 diff -ruN a/rtl/completion_tracker.sv b/rtl/completion_tracker.sv
---- a/rtl/completion_tracker.sv	2026-12-27 22:20:31.013050677 +0000
-+++ b/rtl/completion_tracker.sv	2026-12-27 22:27:55.633800223 +0000
+--- a/rtl/completion_tracker.sv
++++ b/rtl/completion_tracker.sv
 @@ -28,6 +28,7 @@
    input  logic                grant_chunk,
    input  logic [5:0]          grant_ring,
@@ -113,8 +113,8 @@ diff -ruN a/rtl/completion_tracker.sv b/rtl/completion_tracker.sv
    // queue the slot to the write stream as the command is taken
    assign write_queue_valid = write_valid_q & write_command_ready;
 diff -ruN a/rtl/sq_mux.sv b/rtl/sq_mux.sv
---- a/rtl/sq_mux.sv	2026-12-27 22:20:31.013050677 +0000
-+++ b/rtl/sq_mux.sv	2026-12-27 22:27:55.639849220 +0000
+--- a/rtl/sq_mux.sv
++++ b/rtl/sq_mux.sv
 @@ -9,11 +9,14 @@
    // chunk writes from the tracker
    input  logic         write_valid,
@@ -156,8 +156,8 @@ diff -ruN a/rtl/sq_mux.sv b/rtl/sq_mux.sv
    always_comb begin
      case (beat_q)
 diff -ruN a/rtl/translator.sv b/rtl/translator.sv
---- a/rtl/translator.sv	2026-12-27 22:20:31.013554698 +0000
-+++ b/rtl/translator.sv	2026-12-27 22:27:39.730455090 +0000
+--- a/rtl/translator.sv
++++ b/rtl/translator.sv
 @@ -15,6 +15,7 @@
  
    // configuration
@@ -227,8 +227,8 @@ diff -ruN a/rtl/translator.sv b/rtl/translator.sv
    end
  
 diff -ruN a/rtl/xcopy_engine.sv b/rtl/xcopy_engine.sv
---- a/rtl/xcopy_engine.sv	2026-12-27 22:20:31.013554698 +0000
-+++ b/rtl/xcopy_engine.sv	2026-12-27 22:28:02.113479189 +0000
+--- a/rtl/xcopy_engine.sv
++++ b/rtl/xcopy_engine.sv
 @@ -205,6 +205,7 @@
    logic [15:0]                copy_limit;
    logic [15:0]                timer_prescale;

@@ -67,9 +67,14 @@ $(ECO_FLOW)/eco1_route.inputs: $(ECO_FLOW)/7_0_patched.odb eco/eco1_route.tcl ec
 $(ECO_FLOW)/7_0_patched.odb: $(ECO_FLOW)/eco1_stage.inputs
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_LOGS)/eco1_stage.log eco/eco1_stage.tcl
 
-$(ECO_FLOW)/7_routed.odb: $(ECO_FLOW)/eco1_route.inputs
+# The touched nets are routed with every other net held as special shapes, then spliced into
+# the layout that keeps the other nets' wires as they were
+$(ECO_FLOW)/7_routed.odb: $(ECO_FLOW)/eco1_route.inputs eco/splice_def.py eco/eco1_merge.tcl
 	$(ECO_ENV) FLOW_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) \
 	  -log $(ECO_LOGS)/eco1_route.log eco/eco1_route.tcl
+	$(FLOW_PYTHON) eco/splice_def.py $(ECO_FLOW)/eco1_held.def $(ECO_FLOW)/eco1_routed.def \
+	  $(ECO_FLOW)/reports/eco1_touched_nets.txt $(ECO_FLOW)/eco1_spliced.def
+	$(ECO_ENV) $(OPENROAD) -log $(ECO_LOGS)/eco1_merge.log eco/eco1_merge.tcl
 
 $(ECO_FLOW)/scan_chains.txt: eco/control_scan_chains.txt
 	@mkdir -p $(@D)

@@ -34,3 +34,5 @@ route_09_clock_spacing (repair on global routes),global route repaired (global-r
 route_09_clock_spacing (detailed route),detailed route (extracted; hold at FF),-14.0,-251.0,2.4,0,0,n/a
 route_09_clock_spacing (ECO swaps),ECO threshold swaps (extracted; hold at FF alone),14.0,0.0,2.4,0,0,n/a
 route_09_clock_spacing (sign-off),whole sign-off run of make signoff (worst of SS/TT/FF; hold at FF),14.0,0.0,2.4,0,0,14204.3
+eco1_01_control_register (patch and repair),ECO patch and repair on release 1.0 (placement estimates; setup margin 20 ps),20.4,n/a,6.5,n/a,n/a,n/a
+eco1_01_control_register (route attempt 2),ECO route of touched nets with others held (stopped after pass 7),n/a,n/a,n/a,0,1371 after pass 7,n/a

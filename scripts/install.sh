@@ -3,7 +3,7 @@
 set -euo pipefail
 
 # Install the Debian packages that the project's scripts use
-packages=(make python3 bc)
+packages=(make python3 bc patch python3-numpy)
 missing=()
 for package in "${packages[@]}"; do
   dpkg -s "$package" >/dev/null 2>&1 || missing+=("$package")

@@ -102,3 +102,11 @@ built = "build/flow/power_sources.toml"
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1004
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3196

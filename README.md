@@ -11,10 +11,13 @@ macros, in a fixed outline of 282.096 x 201.96 um.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed design of route 9 (`runs/route_09_clock_spacing.rst`):
-staging macros in two column pairs in the east, the token table and segment
-queue macros on the north edge by the parser, M7 (cyan) in groups of seven
-straps under the bump columns and M6 (orange) over the staging columns.
+The picture is the routed design of route 9 (`runs/route_09_clock_spacing.rst`),
+release 1.0's layout: standard cells shaded by unit, the eleven macros
+outlined and named (the staging banks in two column pairs in the east, the
+token table and segment queue macros on the north edge by the parser), the
+M6 (tan) and M7 (grey) power straps, and the routes of the staging buses,
+from `drv_rd_tdata` into the banks (blue) and from the banks to `drv_wr_tdata`
+(red).
 
 **Signed off: one `make signoff` gives SIGNOFF PASS.** In a clean checkout of
 `2df6533`, one invocation of `make signoff` rebuilt every stage from synthesis
@@ -31,9 +34,45 @@ xcopy_engine: 31 passed; not applicable: frozen, antenna, levels`, with the
 seven release faults, the rebuilt feed points and the record of route 9's
 figures judged too (`runs/release_1_0.rst`). Release 1.0 is commit `6db33d7`
 with route 9's layout; the commits after it change the routed picture,
-records and documents.
+records, documents, the abstract writer and the make targets, and add the
+ECO below. At this commit `make signoff-xcopy_engine` on route 9's build ran
+the hand-off views again (with the corrected abstract), the own checks (all
+pass, the new `abstract` check included) and the whole sign-off run of release
+1.0: `SIGNOFF PASS xcopy_engine: 29 passed; not applicable: frozen, antenna,
+levels, faults, record`, with `runs/signoff.csv` unchanged by `--record`.
 
-## Targets and results
+**Release 1.1 is not made, and its ECO level is not signed off.** Release
+1.1 is release 1.0 plus one functional ECO, the CONTROL register at 01Ch
+(Force Unit Access and Limited Retry in dword 12 of the drive commands;
+`doc/interface.rst`, Registers and Drive commands; plan, First functional
+ECO). The RTL, bench and model changes are patches in `eco/`, which pass the
+bench on the patched copy. The gate-level patch and its patch and repair
+stage on release 1.0's database are built, but the route of the touched nets
+has not converged in three attempts, and the patched netlist fails `rtl` on
+six registers (`runs/eco1_01_control_register.rst`). Release 1.0 stays
+buildable and signed off, unchanged.
+
+## Release 1.1: the CONTROL register ECO
+
+Figures are from the runs in `runs/eco1_01_control_register.rst`, on release
+1.0's build folder and the patches of `1fed0a6`.
+
+| Target | Limit | Measured | From |
+|---|---|---|---|
+| Bench on the patched copy | every run passes | 11 of 11 (release 1.0's ten and `control`) | sign-off `bench` |
+| CONTROL register, the two bits on each command kind, the sampling rule at the ports, accesses around each reset | as specified | met | bench run `control` |
+| Staged copy rate with FUA and LR set | at least 30.0 B/cycle | 32.00 B/cycle | bench run `control` |
+| Segment to first command with FUA and LR set | at most 10 cycles | 6 cycles | bench run `control` |
+| Ports with CONTROL at 0 | as release 1.0, cycle for cycle | release 1.0's ten transcripts equal | bench on the patched copy |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off `mutants` |
+| Coverage | 90 % of lines and branches | 100 %, 99.83 % | sign-off `coverage` |
+| Patched netlist against the patched RTL | equal | **not met**: 6 of 16,661 next states differ | sign-off `rtl` on the unrouted patched database |
+| `cells_moved` | 0 | 0 | sign-off `frozen` on the unrouted patched database |
+| `cells_added` | at most 1,004 | 502 before the route and refill | sign-off `frozen` on the unrouted patched database |
+| `nets_rerouted` | at most 3,196 | not measured (no routed database) | |
+| Layout checks, timing, IR, DRC, LVS, own checks | release 1.0's targets | not run (no routed database) | |
+
+## Release 1.0: targets and results
 
 Figures name the run that made them; runs are recorded in `runs/` and listed
 in `runs/runs.csv`. Layout, own-check and sign-off figures are from
@@ -181,10 +220,27 @@ Open and weaknesses:
   slews. They were not compared with the flat timing of a parent design,
   since there is none here. The netlist for LVS was not run through an LVS
   tool, and the stand-alone constraints were read by OpenSTA only.
-- The abstract's blockages stop 0.469 um short of the north edge (route 9's
-  abstract, y = 201.491 um against 201.96 um on every layer), since
-  write_abstract_lef blocks only what the block occupies; the integration
-  notes tell the parent to keep out of that strip.
+- Release 1.0's released abstract (built from `6db33d7`) had its blockages
+  stop 0.469 um short of the north edge (y = 201.491 um against 201.96 um on
+  every layer), since write_abstract_lef blocks only the bounding box of what
+  the block occupies. The abstract writer now stretches every blockage to the
+  die, and the own check `abstract` fails on the old abstract and passes on
+  the new one; a rebuild of release 1.0 at this commit writes the corrected
+  abstract.
+- The ECO level (release 1.1) is open: the route of its touched nets has not
+  converged in three attempts, the gate-level patch takes cut points and
+  override conditions that agree on random patterns only, which left six
+  registers wrong, and the layout checks, hand-off views and release of the
+  ECO were not run (`runs/eco1_01_control_register.rst`, and
+  `signoff/pending` for each check). `make signoff` and `make release` now
+  build and judge both levels, so both end with a failure until the ECO is
+  closed; `make signoff-xcopy_engine` and `make release-xcopy_engine` judge
+  release 1.0 alone.
+- The design review of the ECO raised two points on the specification that
+  hold for release 1.0 too (`doc/design_review.rst`, ECO-R1 and ECO-R2): the
+  error of an access cut by a core reset comes at the fourth `apb_clk` edge
+  where the text says within three cycles, and a core access in the first
+  cycle after the core leaves reset still ends with an error.
 - In shift mode the hand-off models and constraints follow OpenSTA, which
   leaves registers behind a clock gate whose enable or test enable is held
   at 1 untimed; what that leaves out of the shift models was not examined.
@@ -202,7 +258,8 @@ Open and weaknesses:
 | `constraints/` | SDC for the func and shift modes, in ps and fF |
 | `flow/` | Kit derivation, Yosys and OpenROAD scripts, one a stage, and `flow.mk` |
 | `scripts/` | Tool check, the floorplan check and the project's own sign-off checks (`scripts/checks.mk`) |
-| `signoff/` | Sign-off configuration, the specification's locked limits, pending rows |
+| `signoff/` | Sign-off configurations of release 1.0 and the ECO level, the specification's locked limits, pending rows |
+| `eco/` | The CONTROL register ECO: RTL, bench and model patches, the gate-level patch script and its committed output, the ECO's stages and `eco1.mk` |
 | `doc/` | Plan, interface specification, integration notes, design review, protocol models |
 | `runs/` | Run table, run records and the layout picture |
 
@@ -212,13 +269,14 @@ The project needs the machine's `signoff` command, which is its sign-off,
 and Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout,
 the ASAP7 kit and its OpenROAD platform, Python 3, and for `make model` the
 Debian package `rumur`. `scripts/install.sh` installs the Debian packages that
-the scripts use and checks for the rest.
+the scripts use (among them `patch` and `python3-numpy` for the ECO) and checks
+for the rest.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI: lock, design, bench, coverage and mutants through `signoff`, side by side with the flow through global placement and the floorplan check, then the early sign-off |
+| `bash .ci/run` | CI: lock, design, bench, coverage and mutants through `signoff`, side by side with the flow through global placement and the floorplan check, then the early sign-off, then the ECO level's lock, design and bench on the patched copy |
 | `make bench` | `signoff run signoff/xcopy_engine.toml --only lock,design,bench,coverage,mutants` (the test command) |
 | `make model` | The two Murphi models and their negative runs (outside CI, about 8 minutes) |
 | `make place` | Kit, synthesis, floorplan, power grid, global placement, scan stitch, repair, detailed placement |
@@ -229,8 +287,11 @@ the scripts use and checks for the rest.
 | `make handoff` | Every hand-off view in `build/flow/handoff/` with `MANIFEST.tsv` (file, sha256, command, commit, run): GDS, timing netlist, netlist with supplies and physical cells for LVS, SPEF, block abstract, macro placement, and for func and shift at SS, TT and FF a maximum-delay and a minimum-delay Liberty model (`xcopy_engine_func_SS.lib`, `xcopy_engine_func_SS_min.lib` and so on) corrected against the routed block, with stand-alone constraints (`xcopy_engine_func_SS.sdc` and so on) |
 | `make check-handoff-sdc` | Times the routed block under the stand-alone constraints and under the project's own, and fails where a port slack differs by more than 0.5 ps |
 | `make check-timing-model` | Times the routed block and a parent that holds only the models, in func and shift at SS, TT and FF, and fails where a port slack differs by more than 10 ps |
-| `make signoff` | Everything through GDS and the hand-off views, the own checks and `signoff run signoff/xcopy_engine.toml --record` |
-| `make release` | The same build and own checks, then `signoff run signoff/xcopy_engine.toml --release`, where nothing may be open |
+| `make signoff` | Both levels: release 1.0 through GDS, its hand-off views, own checks and `signoff run signoff/xcopy_engine.toml --record`, beside the ECO's build; then the ECO's own checks and `signoff run signoff/xcopy_engine_eco1.toml --record` (`make signoff-xcopy_engine` for release 1.0 alone) |
+| `make release` | The same builds and own checks, then `signoff run --release` for each level, where nothing may be open (`make release-xcopy_engine` for release 1.0 alone) |
+| `make eco1-src`, `make eco1-synth`, `make eco1-patch` | The patched copy under `build/eco1/src`, its synthesis by the frozen script, and the gate-level patch written again from the two netlists |
+| `make eco1`, `make eco1-handoff`, `make eco1-own-checks` | The ECO's layout in `build/eco1/flow` (patch and repair, route, then release 1.0's extraction, swap and final view scripts), its hand-off views and own checks (release 1.0's, and `patch`) |
+| `make eco1-bench` | `signoff run signoff/xcopy_engine_eco1.toml --only lock,design,bench,coverage,mutants` on the patched copy |
 | `make ci-flow` | The flow through global placement and `scripts/check_floorplan.py` |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make picture`, `make routed-picture` | `runs/placed.png` from the placed database, `runs/routed.png` from the final DEF |
