@@ -286,9 +286,11 @@ blocks M1 to M7 over the outline, and M7 is the top metal of the stack, so
 your channels must carry every bus round the block. Because the host streams
 leave the west edge and the drive ports the east edge, a path from one side
 to the other passes the north or the south end of the block. Treat the whole
-outline as blocked. In the abstract written from route 9 the blockages end
-at y = 201.491 um on every layer, 0.469 um short of the north edge, so keep
-your wires out of that strip as well.
+outline as blocked. The abstract's blockages cover the whole die on every
+layer that carries a shape. The abstract released with release 1.0 (written
+from ``6db33d7``) had them end at y = 201.491 um, 0.469 um short of the north
+edge; if you still use that file, keep your wires out of that strip as well,
+or take the abstract that ``make handoff`` writes now.
 
 Macro placement
 ---------------
