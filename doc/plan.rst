@@ -587,7 +587,10 @@ with those nets' wires removed too its violations grew from 2,861 to 21,414
 within the first pass. Held as special shapes, the untouched nets stay as
 they are, but the global router does not see those shapes, so the first
 detailed pass left 12,201 violations on the touched nets, which the later
-passes bring down slowly (run ``eco1_01_control_register``).
+passes brought down slowly. With the global route made incrementally among
+release 1.0's wires first and the nets held only for the detailed route, the
+first pass left 6,954 and pass 16 169, but the route had not ended after 26
+passes (run ``eco1_01_control_register``).
 
 Targets
 ~~~~~~~

@@ -102,8 +102,10 @@ Route of the touched nets
      - Incremental global route among release 1.0's wires (so that the guides
        see them), then every untouched net held as special shapes and the
        detailed router on the touched nets
-     - 6,954 violations after the first pass; running when this record was
-       written (see the README for where it stood at landing).
+     - 6,954 violations after the first pass, then 1,734, 1,155, 464, 350
+       and down to 169 after pass 16; the router's wider passes then rose to
+       397 and 508, with 206 after pass 24. Stopped unfinished when the work
+       landed, after 26 passes in about 45 minutes.
 
 Checks on the patched netlist
 -----------------------------

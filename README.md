@@ -70,6 +70,7 @@ Figures are from the runs in `runs/eco1_01_control_register.rst`, on release
 | `cells_moved` | 0 | 0 | sign-off `frozen` on the unrouted patched database |
 | `cells_added` | at most 1,004 | 502 before the route and refill | sign-off `frozen` on the unrouted patched database |
 | `nets_rerouted` | at most 3,196 | not measured (no routed database) | |
+| Route of the touched nets | no violation | **not met**: 169 violations at best (pass 16 of the third attempt), unfinished | route stage, `runs/eco1_01_control_register.rst` |
 | Layout checks, timing, IR, DRC, LVS, own checks | release 1.0's targets | not run (no routed database) | |
 
 ## Release 1.0: targets and results
@@ -296,10 +297,11 @@ for the rest.
 | `make early` | `signoff run --early` on the globally placed database |
 | `make picture`, `make routed-picture` | `runs/placed.png` from the placed database, `runs/routed.png` from the final DEF |
 
-A CI run on a clean clone of commit `856f308` with an empty HOME took 17.9
-minutes: the bench with coverage and mutants (540 s) and the flow through
-global placement with the floorplan check (888 s) side by side at 7 threads
-each, then the early sign-off (182 s), while route 9 was being built.
+A CI run on a clean clone of commit `1d4c28c` with an empty HOME took about
+21 minutes: the bench with coverage and mutants (577 s) and the flow through
+global placement with the floorplan check (878 s) side by side at 7 threads
+each, then the ECO level's lock, design and bench on the patched copy (159 s)
+and the early sign-off (206 s), while the ECO's route ran at low priority.
 
 Build products go to `build/`. Each stage saves its database and reruns only
 when the content of its inputs changes. Stages run on `THREADS` (8) threads,
