@@ -35,7 +35,7 @@ seven release faults, the rebuilt feed points and the record of route 9's
 figures judged too (`runs/release_1_0.rst`). Release 1.0 is commit `6db33d7`
 with route 9's layout; the commits after it change the routed picture,
 records, documents, the abstract writer and the make targets, and add the
-ECO below. At this commit `make signoff-xcopy_engine` on route 9's build ran
+ECO below. On the tree of `1fed0a6`, `make signoff-xcopy_engine` on route 9's build ran
 the hand-off views again (with the corrected abstract), the own checks (all
 pass, the new `abstract` check included) and the whole sign-off run of release
 1.0: `SIGNOFF PASS xcopy_engine: 29 passed; not applicable: frozen, antenna,
