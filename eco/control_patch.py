@@ -98,7 +98,7 @@ def main():
     parser.add_argument("--libs", required=True, help="folder of the Liberty views")
     parser.add_argument("--out", required=True, help="patch script to write")
     parser.add_argument("--chains-out", required=True, help="scan chain order after the patch")
-    parser.add_argument("--bits", type=int, default=1 << 18, help="random patterns a word")
+    parser.add_argument("--bits", type=int, default=1 << 16, help="random patterns a word")
     args = parser.parse_args()
 
     # Read the cells, both netlists and the placement
@@ -153,194 +153,295 @@ def main():
         by_word.setdefault(word, []).append(net)
     log("indexed %d old nets by word (%.0f s)" % (len(by_word), time.time() - start))
 
-    # Copy each cone back to registers, ports and old nets that carry the same word
-    cells = {}
-    nets = {}
-    order = []
-    counter = [0]
+    # Copy each cone back to registers, ports and old nets proved to carry the same function.
+    # Candidates are the old nets that carry the same word; each cut, each override and each
+    # register's patched next state is then proved by SAT, and a cut or override that fails is
+    # taken out and the cones are copied again, until every next state is proved.
+    def match(forbidden, cone_only):
+        uses = []
+        sources = {}
 
-    def fresh(prefix):
-        counter[0] += 1
-        return "%s_%d" % (prefix, counter[0])
+        def candidates(net, word):
+            return tuple(o for o in by_word.get(word, ()) if (net, o) not in forbidden)
 
-    def new_net_for(net):
-        if net in nets:
-            return nets[net]
-        key = new_sim.source_key(net)
-        word = new_sim.value(net)
-        if key is not None and key.startswith("register:"):
-            register = key[len("register:"):].rsplit("/", 1)[0]
-            if register in old_registers:
-                nets[net] = ("old", old.instances[old_registers[register]][1]["QN"])
+        cells = {}
+        nets = {}
+        order = []
+        counter = [0]
+
+        def fresh(prefix):
+            counter[0] += 1
+            return "%s_%d" % (prefix, counter[0])
+
+        def new_net_for(net):
+            if net in nets:
                 return nets[net]
-            nets[net] = ("new", fresh("eco1_q"))
-            return nets[net]
-        if key in ("1'b0", "1'b1"):
-            nets[net] = ("tie", key)
-            return nets[net]
-        if word in by_word:
-            nets[net] = ("old", tuple(by_word[word]))
-            return nets[net]
-        if key is not None:
-            raise SystemExit("control_patch: no old net carries %s (%s)" % (net, key))
-        name, pin = new.driver[net]
-        master, connections = new.instances[name]
-        output = ("new", fresh("eco1_net"))
-        nets[net] = output
-        cell_name = fresh("eco1_cell")
-        cells[cell_name] = {"master": master, "pins": {pin: output}, "from": name}
-        for input_pin in library.cells[master]["inputs"]:
-            if input_pin in connections:
-                cells[cell_name]["pins"][input_pin] = new_net_for(connections[input_pin])
-        order.append(cell_name)
-        return output
-
-    def make_cell(master, pins, output_pin):
-        output = ("new", fresh("eco1_net"))
-        cell_name = fresh("eco1_cell")
-        cells[cell_name] = {"master": master, "pins": dict(pins, **{output_pin: output}), "from": "override"}
-        order.append(cell_name)
-        return output
-
-    def cone_nets(net, limit=400):
-        """Nets of the new synthesis in the cone of a net, nearest first"""
-        seen = [net]
-        index = 0
-        while index < len(seen) and len(seen) < limit:
-            current = seen[index]
-            index += 1
-            if new_sim.source_key(current) is not None:
-                continue
-            name, pin = new.driver[current]
-            master, connections = new.instances[name]
-            for input_pin in library.cells[master]["inputs"]:
-                other = connections.get(input_pin)
-                if other is not None and other not in seen:
-                    seen.append(other)
-        return seen
-
-    def copy_cost(net):
-        """Cells that new_net_for would add for a net, without adding them"""
-        needed = set()
-        stack = [net]
-        while stack:
-            current = stack.pop()
-            if current in nets or current in needed:
-                continue
-            if new_sim.source_key(current) is not None or new_sim.value(current) in by_word:
-                continue
-            needed.add(current)
-            name, pin = new.driver[current]
-            master, connections = new.instances[name]
-            stack.extend(connections[p] for p in library.cells[master]["inputs"] if p in connections)
-        return len(needed)
-
-    # An override keeps the old next state and replaces it where a condition holds:
-    # D = condition ? value : old D, with the condition one net or two nets of the new cone
-    # ANDed, either polarity, and the value 0, 1 or a net of the new cone.
-    inverted = {}
-    anded = {}
-    built_conditions = []
-
-    def polarity_ref(net, negate):
-        ref = new_net_for(net)
-        if not negate:
-            return ref
-        if net not in inverted:
-            inverted[net] = make_cell("INVx1_ASAP7_75t_R", {"A": ref}, "Y")
-        return inverted[net]
-
-    def override(key, limit):
-        old_d = old.instances[old_registers[key]][1]["D"]
-        new_d = new.instances[new_registers[key]][1]["D"]
-        word_old = old_sim.value(old_d)
-        word_new = new_sim.value(new_d)
-        diff = word_old ^ word_new
-        mask = new_sim.mask
-        pool = [n for n in cone_nets(new_d) if n != new_d]
-        costs = {net: copy_cost(net) for net in pool}
-        terms = []
-        for net in pool:
+            key = new_sim.source_key(net)
             word = new_sim.value(net)
-            for negate, value in ((False, word), (True, ~word & mask)):
-                if diff & ~value == 0:
-                    terms.append((costs[net] + (1 if negate and net not in inverted else 0), net, negate, value))
-        terms.sort(key=lambda t: (t[0], bin(t[3]).count("1")))
-        terms = terms[:60]
-        conditions = [(cost, ((net, negate),), value) for cost, net, negate, value in terms]
-        # Conditions built for earlier registers cost nothing more
-        for parts, value in built_conditions:
-            if diff & ~value == 0:
-                conditions.append((0, parts, value))
-        for i in range(len(terms)):
-            for j in range(i + 1, len(terms)):
-                value = terms[i][3] & terms[j][3]
-                if diff & ~value == 0:
-                    conditions.append((terms[i][0] + terms[j][0] + 1, ((terms[i][1], terms[i][2]), (terms[j][1], terms[j][2])), value))
-        best = None
-        conditions.sort(key=lambda c: c[0])
-        values = [("zero", None, 2, 0), ("one", None, 1, None)]
-        values += [("net", n, 2 + costs[n], new_sim.value(n)) for n in pool[:80]]
-        for cost, parts, condition in conditions:
-            if best is not None and cost + 1 >= best[0]:
-                break
-            for kind, value_net, extra, word in values:
-                if best is not None and cost + extra >= best[0]:
-                    continue
-                if kind == "zero":
-                    fits = word_new & condition == 0
-                elif kind == "one":
-                    fits = word_new & condition == condition
-                else:
-                    fits = (word_new ^ word) & condition == 0
-                if fits:
-                    best = (cost + extra, parts, kind, value_net)
-        if best is None or best[0] >= limit:
-            return None
-        cost, parts, kind, value_net = best
-        condition_word = mask
-        for net, negate in parts:
-            condition_word &= (~new_sim.value(net) & mask) if negate else new_sim.value(net)
-        if (parts, condition_word) not in built_conditions:
-            built_conditions.append((parts, condition_word))
-        refs = [polarity_ref(net, negate) for net, negate in parts]
-        if len(refs) == 1:
-            condition = refs[0]
-        else:
-            pair = tuple(sorted(refs, key=repr))
-            if pair not in anded:
-                anded[pair] = make_cell("AND2x2_ASAP7_75t_R", {"A": pair[0], "B": pair[1]}, "Y")
-            condition = anded[pair]
-        if kind == "one":
-            return make_cell("OR2x2_ASAP7_75t_R", {"A": ("old", old_d), "B": condition}, "Y")
-        if condition not in inverted:
-            inverted[condition] = make_cell("INVx1_ASAP7_75t_R", {"A": condition}, "Y")
-        if kind == "zero":
-            return make_cell("AND2x2_ASAP7_75t_R", {"A": ("old", old_d), "B": inverted[condition]}, "Y")
-        return make_cell("AO22x1_ASAP7_75t_R", {"A1": condition, "A2": new_net_for(value_net),
-                                                "B1": inverted[condition], "B2": ("old", old_d)}, "Y")
+            if key is not None and key.startswith("register:"):
+                register = key[len("register:"):].rsplit("/", 1)[0]
+                if register in old_registers:
+                    nets[net] = ("old", old.instances[old_registers[register]][1]["QN"])
+                    return nets[net]
+                nets[net] = ("new", fresh("eco1_q"))
+                sources[nets[net][1]] = key
+                return nets[net]
+            if key in ("1'b0", "1'b1"):
+                nets[net] = ("tie", key)
+                return nets[net]
+            if candidates(net, word):
+                nets[net] = ("old", candidates(net, word))
+                uses.append(net)
+                return nets[net]
+            if key is not None:
+                raise SystemExit("control_patch: no old net carries %s (%s)" % (net, key))
+            name, pin = new.driver[net]
+            master, connections = new.instances[name]
+            output = ("new", fresh("eco1_net"))
+            nets[net] = output
+            cell_name = fresh("eco1_cell")
+            cells[cell_name] = {"master": master, "pins": {pin: output}, "from": name}
+            for input_pin in library.cells[master]["inputs"]:
+                if input_pin in connections:
+                    cells[cell_name]["pins"][input_pin] = new_net_for(connections[input_pin])
+            order.append(cell_name)
+            return output
 
-    edits = []
-    for key in changed:
-        d_net = new.instances[new_registers[key]][1]["D"]
-        before = len(cells)
-        copy = copy_cost(d_net)
-        result = override(key, copy) if copy > 1 else None
-        if result is None:
-            result = new_net_for(d_net)
-            how = "cone"
-        else:
-            how = "override"
-        edits.append((old_registers[key], "D", result))
-        log("  %3d cells for %s (%s, a cone copy would take %d)" % (len(cells) - before, key, how, copy))
-    flops = {}
-    for key in added:
-        name = new_registers[key]
-        connections = new.instances[name][1]
-        d_net = new_net_for(connections["D"])
-        q_net = new_net_for(connections["QN"])
-        flops[name] = {"key": key, "D": d_net, "QN": q_net, "root": clock_root(new, connections["CLK"])}
-    log("copied %d cells into the cones (%.0f s)" % (len(cells), time.time() - start))
+        def make_cell(master, pins, output_pin):
+            output = ("new", fresh("eco1_net"))
+            cell_name = fresh("eco1_cell")
+            cells[cell_name] = {"master": master, "pins": dict(pins, **{output_pin: output}), "from": "override"}
+            order.append(cell_name)
+            return output
+
+        def cone_nets(net, limit=400):
+            """Nets of the new synthesis in the cone of a net, nearest first"""
+            seen = [net]
+            index = 0
+            while index < len(seen) and len(seen) < limit:
+                current = seen[index]
+                index += 1
+                if new_sim.source_key(current) is not None:
+                    continue
+                name, pin = new.driver[current]
+                master, connections = new.instances[name]
+                for input_pin in library.cells[master]["inputs"]:
+                    other = connections.get(input_pin)
+                    if other is not None and other not in seen:
+                        seen.append(other)
+            return seen
+
+        def copy_cost(net):
+            """Cells that new_net_for would add for a net, without adding them"""
+            needed = set()
+            stack = [net]
+            while stack:
+                current = stack.pop()
+                if current in nets or current in needed:
+                    continue
+                if new_sim.source_key(current) is not None or candidates(current, new_sim.value(current)):
+                    continue
+                needed.add(current)
+                name, pin = new.driver[current]
+                master, connections = new.instances[name]
+                stack.extend(connections[p] for p in library.cells[master]["inputs"] if p in connections)
+            return len(needed)
+
+        # An override keeps the old next state and replaces it where a condition holds:
+        # D = condition ? value : old D, with the condition one net or two nets of the new cone
+        # ANDed, either polarity, and the value 0, 1 or a net of the new cone.
+        inverted = {}
+        anded = {}
+        built_conditions = []
+
+        def polarity_ref(net, negate):
+            ref = new_net_for(net)
+            if not negate:
+                return ref
+            if net not in inverted:
+                inverted[net] = make_cell("INVx1_ASAP7_75t_R", {"A": ref}, "Y")
+            return inverted[net]
+
+        def override(key, limit):
+            old_d = old.instances[old_registers[key]][1]["D"]
+            new_d = new.instances[new_registers[key]][1]["D"]
+            word_old = old_sim.value(old_d)
+            word_new = new_sim.value(new_d)
+            diff = word_old ^ word_new
+            mask = new_sim.mask
+            pool = [n for n in cone_nets(new_d) if n != new_d]
+            costs = {net: copy_cost(net) for net in pool}
+            terms = []
+            for net in pool:
+                word = new_sim.value(net)
+                for negate, value in ((False, word), (True, ~word & mask)):
+                    if diff & ~value == 0:
+                        terms.append((costs[net] + (1 if negate and net not in inverted else 0), net, negate, value))
+            terms.sort(key=lambda t: (t[0], bin(t[3]).count("1")))
+            terms = terms[:60]
+            conditions = [(cost, ((net, negate),), value) for cost, net, negate, value in terms]
+            # Conditions built for earlier registers cost nothing more
+            for parts, value in built_conditions:
+                if diff & ~value == 0:
+                    conditions.append((0, parts, value))
+            for i in range(len(terms)):
+                for j in range(i + 1, len(terms)):
+                    value = terms[i][3] & terms[j][3]
+                    if diff & ~value == 0:
+                        conditions.append((terms[i][0] + terms[j][0] + 1, ((terms[i][1], terms[i][2]), (terms[j][1], terms[j][2])), value))
+            best = None
+            conditions.sort(key=lambda c: c[0])
+            values = [("zero", None, 2, 0), ("one", None, 1, None)]
+            values += [("net", n, 2 + costs[n], new_sim.value(n)) for n in pool[:80]]
+            for cost, parts, condition in conditions:
+                if best is not None and cost + 1 >= best[0]:
+                    break
+                for kind, value_net, extra, word in values:
+                    if best is not None and cost + extra >= best[0]:
+                        continue
+                    if kind == "zero":
+                        fits = word_new & condition == 0
+                    elif kind == "one":
+                        fits = word_new & condition == condition
+                    else:
+                        fits = (word_new ^ word) & condition == 0
+                    if fits:
+                        best = (cost + extra, parts, kind, value_net)
+            if best is None or best[0] >= limit:
+                return None
+            cost, parts, kind, value_net = best
+            condition_word = mask
+            for net, negate in parts:
+                condition_word &= (~new_sim.value(net) & mask) if negate else new_sim.value(net)
+            if (parts, condition_word) not in built_conditions:
+                built_conditions.append((parts, condition_word))
+            refs = [polarity_ref(net, negate) for net, negate in parts]
+            if len(refs) == 1:
+                condition = refs[0]
+            else:
+                pair = tuple(sorted(refs, key=repr))
+                if pair not in anded:
+                    anded[pair] = make_cell("AND2x2_ASAP7_75t_R", {"A": pair[0], "B": pair[1]}, "Y")
+                condition = anded[pair]
+            if kind == "one":
+                return make_cell("OR2x2_ASAP7_75t_R", {"A": ("old", old_d), "B": condition}, "Y")
+            if condition not in inverted:
+                inverted[condition] = make_cell("INVx1_ASAP7_75t_R", {"A": condition}, "Y")
+            if kind == "zero":
+                return make_cell("AND2x2_ASAP7_75t_R", {"A": ("old", old_d), "B": inverted[condition]}, "Y")
+            return make_cell("AO22x1_ASAP7_75t_R", {"A1": condition, "A2": new_net_for(value_net),
+                                                    "B1": inverted[condition], "B2": ("old", old_d)}, "Y")
+
+        edits = []
+        hows = {}
+        for key in changed:
+            d_net = new.instances[new_registers[key]][1]["D"]
+            before = len(cells)
+            copy = copy_cost(d_net)
+            result = override(key, copy) if copy > 1 and key not in cone_only else None
+            if result is None:
+                result = new_net_for(d_net)
+                how = "cone"
+            else:
+                how = "override"
+            edits.append((old_registers[key], "D", result))
+            hows[key] = how
+            log("  %3d cells for %s (%s, a cone copy would take %d)" % (len(cells) - before, key, how, copy))
+        flops = {}
+        for key in added:
+            name = new_registers[key]
+            connections = new.instances[name][1]
+            d_net = new_net_for(connections["D"])
+            q_net = new_net_for(connections["QN"])
+            flops[name] = {"key": key, "D": d_net, "QN": q_net, "root": clock_root(new, connections["CLK"])}
+        log("copied %d cells into the cones (%.0f s)" % (len(cells), time.time() - start))
+        return {"cells": cells, "order": order, "edits": edits, "flops": flops, "nets": nets, "uses": uses,
+                "sources": sources, "hows": hows}
+
+    def reference(ref):
+        kind, value = ref
+        if kind == "old":
+            return ("O", value[0] if isinstance(value, tuple) else value)
+        if kind == "tie":
+            return ("T", 1 if value == "1'b1" else 0)
+        return ("P", value)
+
+    prover = nl.Prover(library, {"N": new, "O": old})
+    forbidden, proven, cone_only = set(), set(), set()
+    for attempt in range(1, 21):
+        state = match(forbidden, cone_only)
+        patch = {}
+        for cell_name in state["order"]:
+            cell = state["cells"][cell_name]
+            output = [pin for pin in cell["pins"] if library.is_output(cell["master"], pin)]
+            patch[cell["pins"][output[0]][1]] = ("cell", cell["master"], output[0],
+                                                 {pin: reference(ref) for pin, ref in cell["pins"].items()})
+        for name, key in state["sources"].items():
+            patch[name] = ("source", key)
+        prover.patch = patch
+        pairs, meaning = [], []
+        for net in state["uses"]:
+            for other in state["nets"][net][1]:
+                if (net, other) not in proven:
+                    pairs.append((("N", net), ("O", other)))
+                    meaning.append(("cut", net, other))
+        old_keys = {name: key for key, name in old_registers.items()}
+        for instance, pin, ref in state["edits"]:
+            key = old_keys[instance]
+            pairs.append((("N", new.instances[new_registers[key]][1]["D"]), reference(ref)))
+            meaning.append(("register", key, state["hows"][key]))
+        for name, flop in state["flops"].items():
+            pairs.append((("N", new.instances[name][1]["D"]), reference(flop["D"])))
+            meaning.append(("register", flop["key"], "cone"))
+        results = prover.prove(pairs, folder=os.path.join(os.path.dirname(os.path.abspath(args.out)), "proofs"))
+        false_cuts = [m for m, r in zip(meaning, results) if not r and m[0] == "cut"]
+        for m, r in zip(meaning, results):
+            if m[0] == "cut":
+                (proven if r else forbidden).add((m[1], m[2]))
+        failed = [m for m, r in zip(meaning, results) if not r and m[0] == "register"]
+        log("proof %d: %d cut points (%d false), %d next states (%d differ), %d cells (%.0f s)"
+            % (attempt, sum(1 for m in meaning if m[0] == "cut"), len(false_cuts),
+               sum(1 for m in meaning if m[0] == "register"), len(failed), len(state["cells"]), time.time() - start))
+        for m in false_cuts:
+            log("  false cut %s / %s" % (m[1], m[2]))
+        if not failed:
+            # Prove every other register's next state and every output unchanged, so that a change
+            # that the random patterns missed is found and patched too
+            edited = {old_keys[instance] for instance, _, _ in state["edits"]}
+            whole, whole_meaning = [], []
+            for key in sorted(set(old_registers) & set(new_registers)):
+                if key not in edited:
+                    whole.append((("N", new.instances[new_registers[key]][1]["D"]),
+                                  ("O", old.instances[old_registers[key]][1]["D"])))
+                    whole_meaning.append(key)
+            for port in new.outputs:
+                if not port.startswith("scan_out"):
+                    whole.append((("N", port), ("O", port)))
+                    whole_meaning.append("port:" + port)
+            results = prover.prove(whole, folder=os.path.join(os.path.dirname(os.path.abspath(args.out)), "proofs"))
+            missed = [key for key, result in zip(whole_meaning, results) if not result]
+            log("proof %d: %d other next states and outputs, %d differ (%.0f s)"
+                % (attempt, len(whole), len(missed), time.time() - start))
+            if not missed:
+                break
+            for key in missed:
+                log("  missed by the patterns: " + key)
+                if key.startswith("port:"):
+                    raise SystemExit("control_patch: output %s changed, which this patch does not handle" % key[5:])
+            changed.extend(missed)
+            continue
+        for _, key, how in failed:
+            log("  differs %s (%s)" % (key, how))
+            if not false_cuts:
+                if how != "override":
+                    raise SystemExit("control_patch: the cone copy of %s differs with every cut proved" % key)
+                cone_only.add(key)
+    else:
+        raise SystemExit("control_patch: next states still differ after 20 proofs")
+    cells, order, edits, flops, nets = (state[k] for k in ("cells", "order", "edits", "flops", "nets"))
+    log("every patched next state proved equal to the new synthesis (%d registers, %d cut points, %d overrides "
+        "taken back)" % (len(edits) + len(flops), len(proven), len(cone_only)))
+
 
     # Place each new cell at the middle of the old pins on its nets
     def net_points(ref):
@@ -507,6 +608,13 @@ def main():
                 queue.append(old.driver[net][0])
     log("%d old cells left without a load" % len(removed))
 
+    # Registers whose mapped name changed: the new synthesis took the other enable polarity for
+    # TOKEN_TIMEOUT's flops, so the layout's flops take the new names, in place, for the proofs of
+    # equivalence to pair them by name
+    renames = {old_registers[key]: new_registers[key] for key in sorted(set(old_registers) & set(new_registers))
+               if old_registers[key] != new_registers[key]}
+    log("%d registers renamed to the new synthesis' names" % len(renames))
+
     # Write the patch
     def ref_text(ref):
         kind, value = ref
@@ -519,8 +627,9 @@ def main():
     with open(args.out, "w") as out:
         out.write("# Gate-level patch for the CONTROL register, generated by eco/control_patch.py from\n")
         out.write("# the synthesis of the patched RTL and release 1.0's netlist; do not edit\n")
-        out.write("# %d registers added, %d with a new next state, %d cells copied, %d old cells removed\n\n"
-                  % (len(added), len(changed), len(cells), len(removed)))
+        out.write("# %d registers added, %d with a new next state, %d cells copied, %d old cells removed, "
+                  "%d registers renamed\n" % (len(added), len(changed), len(cells), len(removed), len(renames)))
+        out.write("# Every patched next state was proved equal to the new synthesis's by SAT (yosys-abc)\n\n")
         out.write("# Registers added\n")
         for name in sorted(flops):
             flop = flops[name]
@@ -543,6 +652,9 @@ def main():
         out.write("\n# Old cells left without a load\n")
         for instance in removed:
             out.write("patch_remove {%s}\n" % database_name(instance))
+        out.write("\n# Registers renamed to the new synthesis' names\n")
+        for instance in sorted(renames):
+            out.write("patch_rename {%s} {%s}\n" % (database_name(instance), database_name(renames[instance])))
 
     # Write the chain order with the new flops
     with open(args.chains_out, "w") as out:
@@ -555,6 +667,7 @@ def main():
                 for name in inserted.get(flop_name, []) if chain in CORE_CHAINS else []:
                     members.append(("core_clk", name))
             for position, (clock, flop_name) in enumerate(members):
+                flop_name = renames.get(flop_name, flop_name)
                 out.write("%d %d %s %s\n" % (chain, position, clock, database_name(flop_name)))
     log("wrote %s and %s (%.0f s)" % (args.out, args.chains_out, time.time() - start))
 

@@ -131,6 +131,17 @@ proc patch_remove {name} {
   incr patch_removed
 }
 
+# Registers that the new synthesis named otherwise keep their place and master and take the new
+# name at the end of the stage, after the touched nets are listed, so that their nets stay routed
+set patch_renames {}
+proc patch_rename {name new_name} {
+  global block patch_renames
+  if {[$block findInst $name] eq "NULL"} {
+    error "flow: patch renames a missing cell $name"
+  }
+  lappend patch_renames $name $new_name
+}
+
 # Apply the gate-level patch
 source $eco_patch
 puts "flow: patch added [llength $patch_cells] cells (with $patch_ties tie cells) and removed $patch_removed"
@@ -367,5 +378,17 @@ puts [exec cat $report_dir/eco1_patch.rpt]
 if {$moved != 0} {
   error "flow: $moved cells of release 1.0 moved"
 }
+
+# Rename the registers whose mapped name changed
+foreach {name new_name} $patch_renames {
+  set inst [$block findInst $name]
+  if {![$inst rename $new_name] || [$block findInst $new_name] eq "NULL"} {
+    error "flow: could not rename $name to $new_name"
+  }
+}
+set handle [open $report_dir/eco1_patch.rpt a]
+puts $handle "cells_renamed [expr {[llength $patch_renames] / 2}]"
+close $handle
+puts "flow: renamed [expr {[llength $patch_renames] / 2}] registers to the new synthesis' names"
 save_stage 7_0_patched
 stage_end

@@ -2,7 +2,10 @@
 
 import gzip
 import hashlib
+import os
 import re
+import subprocess
+import tempfile
 
 # Tokens of a structural netlist as Yosys and OpenROAD write it
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.S | re.M)
@@ -99,6 +102,9 @@ class Library:
             return None
         expression = function.replace("!", " ~").replace("*", " & ").replace("+", " | ")
         names = sorted(set(re.findall(r"[A-Za-z_]\w*", expression)), key=len, reverse=True)
+        if not names:
+            # A tie cell: every bit of the word holds the constant
+            return (lambda v: -1) if eval(expression) & 1 else (lambda v: 0)
         for name in names:
             expression = re.sub(r"\b%s\b" % name, "v['%s']" % name, expression)
         return eval("lambda v: " + expression)
@@ -209,6 +215,27 @@ class Patterns:
         return self.bits + sum(len(positions) for positions in self.rounds)
 
 
+def source_key(netlist, net):
+    """The name that a net's value is drawn under, or None for a gate's output"""
+    if net in ("1'b0", "1'b1"):
+        return net
+    if net in netlist.inputs:
+        return "port:" + net
+    driver = netlist.driver.get(net)
+    if driver is None:
+        return "undriven:" + net
+    name, pin = driver
+    if name == "assign":
+        return None
+    master = netlist.master(name)
+    if netlist.library.evaluator(master, pin) is None:
+        cell = netlist.library.cells[master]
+        if cell["sequential"] and not cell["clock_gate"]:
+            return "register:" + register_key(name) + "/" + pin
+        return "cell:" + name + "/" + pin
+    return None
+
+
 class Simulation:
     """Words on every register output, input port and macro output; each net's word"""
 
@@ -226,24 +253,7 @@ class Simulation:
         return self.sources[key]
 
     def source_key(self, net):
-        """The name that a net's value is drawn under, or None for a gate's output"""
-        if net in ("1'b0", "1'b1"):
-            return net
-        if net in self.netlist.inputs:
-            return "port:" + net
-        driver = self.netlist.driver.get(net)
-        if driver is None:
-            return "undriven:" + net
-        name, pin = driver
-        if name == "assign":
-            return None
-        master = self.netlist.master(name)
-        if self.netlist.library.evaluator(master, pin) is None:
-            cell = self.netlist.library.cells[master]
-            if cell["sequential"] and not cell["clock_gate"]:
-                return "register:" + register_key(name) + "/" + pin
-            return "cell:" + name + "/" + pin
-        return None
+        return source_key(self.netlist, net)
 
     def value(self, net):
         stack = [net]
@@ -317,3 +327,138 @@ def compare(new, old, bits, rounds=3):
     missing = sorted(set(old_registers) - set(new_registers))
     shown = len(set().union(*(set(p.tolist()) for p in positions.values()))) if positions else 0
     return new_sim, old_sim, new_registers, old_registers, changed, added, missing, shown
+
+
+class Prover:
+    """Proves pairs of nets equal for every value of the registers, ports and macro outputs
+
+    A net is named by a reference: ("N", net) in the first netlist, ("O", net) in the second,
+    ("P", name) in a patch between them, or ("T", 0 or 1). Sources with the same key (a register
+    by its name without the mapper's suffix, a port, a macro output) are the same variable in
+    both netlists, and a net that nobody drives reads 0. Each pair becomes one output of a miter
+    that yosys-abc's SAT solver tries to set; a pair is proved when no input sets it.
+    """
+
+    def __init__(self, library, netlists, patch=None, conflicts=1000000):
+        self.library = library
+        self.netlists = netlists
+        self.patch = patch if patch is not None else {}
+        self.conflicts = conflicts
+        self.tables = {}
+        self.calls = 0
+
+    def table(self, master, pin):
+        """On-set rows of a cell output over its inputs, for a BLIF .names"""
+        key = (master, pin)
+        if key not in self.tables:
+            inputs = self.library.cells[master]["inputs"]
+            function = self.library.evaluator(master, pin)
+            rows = []
+            for number in range(1 << len(inputs)):
+                values = {name: (number >> index) & 1 for index, name in enumerate(inputs)}
+                if function(values) & 1:
+                    rows.append("".join(str(values[name]) for name in inputs) + " 1")
+            self.tables[key] = (inputs, rows)
+        return self.tables[key]
+
+    def driver(self, ref):
+        """("source", key), ("const", 0 or 1) or ("gate", input references, rows) for a reference"""
+        space, name = ref
+        if space == "T":
+            return ("const", name)
+        if space == "P":
+            entry = self.patch[name]
+            if entry[0] == "source":
+                return entry
+            _, master, pin, pins = entry
+            inputs, rows = self.table(master, pin)
+            return ("gate", [pins[p] for p in inputs], rows)
+        netlist = self.netlists[space]
+        key = source_key(netlist, name)
+        if key == "1'b0" or (key is not None and key.startswith("undriven:")):
+            return ("const", 0)
+        if key == "1'b1":
+            return ("const", 1)
+        if key is not None:
+            return ("source", key)
+        instance, pin = netlist.driver[name]
+        if instance == "assign":
+            return ("gate", [(space, pin)], ["1 1"])
+        master, connections = netlist.instances[instance]
+        inputs, rows = self.table(master, pin)
+        missing = [p for p in inputs if connections.get(p) is None]
+        if missing:
+            raise ValueError("input %s of %s is not connected" % (missing[0], instance))
+        return ("gate", [(space, connections[p]) for p in inputs], rows)
+
+    def prove(self, pairs, folder=None):
+        """True for each pair proved equal, False for each pair that an input tells apart"""
+        if not pairs:
+            return []
+        names = {}
+        sources = {}
+        gates = []
+
+        def name_of(ref):
+            return names[ref]
+
+        for pair in pairs:
+            for root in pair:
+                stack = [root]
+                while stack:
+                    ref = stack[-1]
+                    if ref in names:
+                        stack.pop()
+                        continue
+                    kind = self.driver(ref)
+                    if kind[0] == "const":
+                        names[ref] = "c%d" % kind[1]
+                        stack.pop()
+                    elif kind[0] == "source":
+                        if kind[1] not in sources:
+                            sources[kind[1]] = "s%d" % len(sources)
+                        names[ref] = sources[kind[1]]
+                        stack.pop()
+                    else:
+                        missing = [r for r in kind[1] if r not in names]
+                        if missing:
+                            stack.extend(missing)
+                            continue
+                        names[ref] = "g%d" % len(gates)
+                        gates.append((names[ref], [name_of(r) for r in kind[1]], kind[2]))
+                        stack.pop()
+        lines = [".model miter", ".inputs " + " ".join(sorted(sources.values(), key=lambda n: int(n[1:]))) if sources else ".inputs",
+                 ".outputs " + " ".join("q%d" % i for i in range(len(pairs))),
+                 ".names c0", ".names c1", "1"]
+        for output, inputs, rows in gates:
+            lines.append(".names %s %s" % (" ".join(inputs), output))
+            lines.extend(rows)
+        for index, (a, b) in enumerate(pairs):
+            lines += [".names %s %s q%d" % (names[a], names[b], index), "10 1", "01 1"]
+        lines.append(".end")
+        work = folder or tempfile.mkdtemp(prefix="prove")
+        os.makedirs(work, exist_ok=True)
+        self.calls += 1
+        blif = os.path.join(work, "miter%d.blif" % self.calls)
+        with open(blif, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        command = "read_blif %s; strash; &get; &fraig -x; &sat -a -C %d; &put; print_status" % (blif, self.conflicts)
+        result = subprocess.run(["yosys-abc", "-c", command], capture_output=True, text=True)
+        if result.returncode != 0:
+            raise RuntimeError("yosys-abc failed on %s: %s" % (blif, result.stderr[-2000:]))
+        summary = re.search(r"Status array contains (\d+) SAT, (\d+) UNSAT, and (\d+) UNDEC entries \(out of (\d+)\)",
+                            result.stdout)
+        if summary is None:
+            raise RuntimeError("yosys-abc printed no status for %s:\n%s" % (blif, result.stdout[-2000:]))
+        sat, unsat, undecided, total = (int(x) for x in summary.groups())
+        if total != len(pairs) or undecided:
+            raise RuntimeError("yosys-abc left %d of %d outputs undecided (%d expected) on %s"
+                               % (undecided, total, len(pairs), blif))
+        differing = {int(x) for x in re.findall(r"CEX: Po =\s*(\d+)", result.stdout)}
+        if len(differing) != sat:
+            raise RuntimeError("yosys-abc reported %d SAT outputs but %d counter-examples on %s"
+                               % (sat, len(differing), blif))
+        if folder is None:
+            os.remove(blif)
+            os.rmdir(work)
+        return [index not in differing for index in range(len(pairs))]
