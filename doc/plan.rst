@@ -548,17 +548,30 @@ state differs is patched in one of two ways:
 - A copy of the register's cone from the new synthesis, back to registers,
   ports and nets of release 1.0 that carry the same values on every pattern.
 
-The cheaper of the two is taken. New flip-flops are scan flip-flops, clocked
+The cheaper of the two is taken. Equal values on random patterns do not make
+two nets equal, so each choice is then proved: every cut point (a net of the
+new synthesis taken from a net of release 1.0), every patched next state and
+every added register's next state become outputs of one miter, with each
+register, port and macro output a shared variable, and yosys-abc's SAT solver
+looks for an input that tells a pair apart. A cut point that it tells apart
+is taken out, an override whose next state differs with all its cut points
+proved is replaced by a cone copy, and the cones are copied again, until every
+pair is proved. Then every other register's next state and every output of
+release 1.0 are proved unchanged in the same way, so that a change that the
+patterns missed is found and patched too. An undecided pair stops the script.
+New flip-flops are scan flip-flops, clocked
 from the leaf net of the nearest release 1.0 flip-flop under the same clock
 gate or port, and stitched into the nearest chain of core_clk (chains 0 to 6,
 never chain 7, which holds the apb_clk flip-flops and has no lockup latch),
 ahead of that chain's next flip-flop, whose hold buffers they take over. Gates
 of release 1.0 left without a load are removed. The patch is committed as
 ``eco/control_patch.tcl`` with the new chain order, and the sign-off's
-rebuilt check holds both equal to what the script writes again. Sign-off's
-``equiv`` proves the ECO's netlist against the synthesis of the patched RTL,
-and the own check ``patch`` compares the two netlists register by register on
-the same patterns.
+rebuilt check holds both equal to what the script writes again. The new
+synthesis maps the enable of TOKEN_TIMEOUT's 16 flip-flops with the other
+polarity, which changes their names; the patch renames the layout's flops in
+place to the new names, so that the proofs pair them by name, and the frozen
+table lists the old names. Sign-off's ``equiv`` proves the ECO's netlist
+against the synthesis of the patched RTL.
 
 Layout
 ~~~~~~
@@ -569,16 +582,31 @@ every net that the patch left alone held, so that only the patch's nets are
 buffered. A repair may swap the threshold flavour of a release 1.0 cell, and a
 resize that would widen one is taken back. Each new cell then goes into the
 nearest gap of fill, decap and free sites, and the fill and decap cells under
-it are removed; every other cell stays where release 1.0 put it. The route
-stage (``eco/eco1_route.tcl``) removes the wires of every touched net, holds
-every other routed net as special shapes that the routers keep clear of and
-never move, and routes the touched nets globally and in detail. Their wiring
-is then spliced into the layout that keeps every other net's wires as they
-were (``eco/splice_def.py``), and the merge stage (``eco/eco1_merge.tcl``)
-refills the gaps and saves the routed database before any extraction.
-Release 1.0's own ECO scripts then extract, swap threshold flavours against
-the last misses, check hold at FF and setup at SS each alone, and write the
-final views, in the ECO's folder ``build/eco1/flow``.
+it are removed; every other cell stays where release 1.0 put it. The new cells
+of the register block's read multiplexer all want the same few square
+microns, so each 4 um square bin takes new cells up to 12 % of its area, and a
+gap that would fill its bin beyond that costs distance in proportion.
+
+The route stage (``eco/eco1_route.tcl``) routes the touched nets globally
+among release 1.0's wires (an incremental global route with their wires
+removed), then holds every other routed net as special shapes, which the
+detailed router keeps clear of and never moves, and routes the touched nets
+in detail. In that session the held nets' cell pins are disconnected, since
+the router crashed writing access points back for the pins of special nets;
+an unconnected pin is an obstacle to the router just the same, and the layout
+that keeps every connection is the DEF written before the nets were held.
+The first round stops after 8 passes. Where violations are left,
+``eco/release_nets.py`` releases the held nets that they name and the held
+nets with a wire on the violation's layer within 0.2 um of it, and the next
+round routes those with the touched nets, from the patched database, to the
+end (at most three rounds; a violation left after the last fails the stage).
+The routed nets' wiring is then spliced into the layout that keeps every
+other net's wires as they were (``eco/splice_def.py``), and the merge stage
+(``eco/eco1_merge.tcl``) refills the gaps and saves the routed database
+before any extraction. Release 1.0's own ECO scripts then extract, swap
+threshold flavours against the last misses, check hold at FF and setup at SS
+each alone, and write the final views, in the ECO's folder
+``build/eco1/flow``.
 
 The router could not take the incremental route that release 1.0's own ECO
 stage uses. After an incremental global route it took up nets that the patch
@@ -590,16 +618,20 @@ detailed pass left 12,201 violations on the touched nets, which the later
 passes brought down slowly. With the global route made incrementally among
 release 1.0's wires first and the nets held only for the detailed route, the
 first pass left 6,954 and pass 16 169, but the route had not ended after 26
-passes (run ``eco1_01_control_register``).
+passes (run ``eco1_01_control_register``). Its violations gathered where the
+new cells crowded (120 in a 10 by 20 um area), nearly all between a touched
+net and a held one on M2, and the session crashed as it wrote the route back
+(run ``eco1_02_proved_patch``), which led to the spread, the rounds and the
+disconnected pins above.
 
 Targets
 ~~~~~~~
 
 The ECO's sign-off configuration holds release 1.0's database to its ports,
-pins, pin order, outline and placement. Its ``except`` list names only the
-gates that the patch removes; the fill and decap cells that the new cells
-displace are not judged by the placement keep, and the route stage counts the
-refill apart. The goals are derived from what the patch and its repairs need:
+pins, pin order, outline and placement. Its ``except`` list names the gates
+that the patch removes and the old names of the 16 renamed TOKEN_TIMEOUT
+flip-flops; the fill and decap cells that the new cells displace are not
+judged by the placement keep, and the merge stage counts the refill apart. The goals are derived from what the patch and its repairs need:
 
 .. list-table::
    :header-rows: 1
@@ -611,8 +643,8 @@ refill apart. The goals are derived from what the patch and its repairs need:
      - 0
      - No cell of release 1.0 moves
    * - ``cells_added``
-     - at most 1,004
-     - Twice the patch's cells and repair buffers (502: 469 copied or override cells, 15 flip-flops and 18 repair buffers)
+     - at most 1,040
+     - Twice the cells that the patch and its repairs add, as the figure counts them (520: 471 copied or override cells, 15 flip-flops, 18 repair buffers, and the 16 renamed flip-flops under their new names)
    * - ``nets_rerouted``
-     - at most 3,196
-     - Twice the nets that the patch touches (1,598)
+     - at most 3,194
+     - Twice the nets that the patch touches (1,597)

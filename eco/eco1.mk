@@ -68,12 +68,26 @@ $(ECO_FLOW)/7_0_patched.odb: $(ECO_FLOW)/eco1_stage.inputs
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_LOGS)/eco1_stage.log eco/eco1_stage.tcl
 
 # The touched nets are routed with every other net held as special shapes, then spliced into
-# the layout that keeps the other nets' wires as they were
-$(ECO_FLOW)/7_routed.odb: $(ECO_FLOW)/eco1_route.inputs eco/splice_def.py eco/eco1_merge.tcl
-	$(ECO_ENV) FLOW_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) \
-	  -log $(ECO_LOGS)/eco1_route.log eco/eco1_route.tcl
+# the layout that keeps the other nets' wires as they were. The first round stops after a few
+# passes; where violations are left, the held nets that they name or that lie beside them are
+# released, and the next round routes them with the touched nets, from the patched database.
+ECO_ROUTE_ROUNDS ?= 3
+ECO_FIRST_ROUND_PASSES ?= 8
+ECO_ROUTE = $(ECO_ENV) FLOW_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS)
+$(ECO_FLOW)/7_routed.odb: $(ECO_FLOW)/eco1_route.inputs eco/release_nets.py eco/splice_def.py eco/eco1_merge.tcl
+	rm -f $(ECO_FLOW)/reports/eco1_released_nets.txt $(ECO_FLOW)/reports/eco1_route.rpt
+	ECO_ROUTE_ROUND=1 ECO_ROUTE_ITERATIONS=$(ECO_FIRST_ROUND_PASSES) $(ECO_ROUTE) -log $(ECO_LOGS)/eco1_route_1.log \
+	  eco/eco1_route.tcl
+	round=1; while ! grep -qx 'routing_violations 0' $(ECO_FLOW)/reports/eco1_route.rpt; do \
+	  if [ $$round -ge $(ECO_ROUTE_ROUNDS) ]; then echo "flow: violations left after $$round route rounds"; exit 1; fi; \
+	  cp $(ECO_FLOW)/reports/eco1_drc.rpt $(ECO_FLOW)/reports/eco1_drc_$$round.rpt; \
+	  $(FLOW_PYTHON) eco/release_nets.py $(ECO_FLOW)/reports/eco1_drc.rpt $(ECO_FLOW)/eco1_held.def \
+	    $(ECO_FLOW)/reports/eco1_routed_nets.txt $(ECO_FLOW)/reports/eco1_released_nets.txt || exit 1; \
+	  round=$$((round + 1)); \
+	  ECO_ROUTE_ROUND=$$round $(ECO_ROUTE) -log $(ECO_LOGS)/eco1_route_$$round.log eco/eco1_route.tcl || exit 1; \
+	done
 	$(FLOW_PYTHON) eco/splice_def.py $(ECO_FLOW)/eco1_held.def $(ECO_FLOW)/eco1_routed.def \
-	  $(ECO_FLOW)/reports/eco1_touched_nets.txt $(ECO_FLOW)/eco1_spliced.def
+	  $(ECO_FLOW)/reports/eco1_routed_nets.txt $(ECO_FLOW)/eco1_spliced.def
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_LOGS)/eco1_merge.log eco/eco1_merge.tcl
 
 $(ECO_FLOW)/scan_chains.txt: eco/control_scan_chains.txt
@@ -113,7 +127,4 @@ eco1-own-checks: eco1-handoff $(ECO_SYNTH)/synth.v
 	  FINAL_NETLIST=$(ECO_FLOW)/final.v FINAL_GDS=$(ECO_FLOW)/final.gds FINAL_DEF=$(ECO_FLOW)/final.def \
 	  FINAL_SPEF_SS=$(ECO_FLOW)/final.spef FINAL_SPEF_TT=$(ECO_FLOW)/final.spef FINAL_SPEF_FF=$(ECO_FLOW)/final.spef \
 	  SCAN_CHAINS=$(ECO_FLOW)/scan_chains.txt SYNTH_NETLIST=$(ECO_SYNTH)/synth.v \
-	  HANDOFF_LEF=$(ECO_FLOW)/handoff/xcopy_engine.lef OWN_CHECKS="$(OWN_CHECKS) patch"
-
-# The patched layout's netlist against the synthesis of the patched RTL, register by register
-OWN_COMMAND_patch = $(OWN_PYTHON) eco/check_patch.py $(FINAL_NETLIST) $(ECO_SYNTH)/synth.v --libs $(PLATFORM_DIR)/lib/NLDM
+	  HANDOFF_LEF=$(ECO_FLOW)/handoff/xcopy_engine.lef

@@ -7,16 +7,31 @@ stage_start eco1_route
 open_stage $build_dir/7_0_patched.odb SS
 set block [ord::get_db_block]
 
-# Read the nets that the patch touched
-set handle [open $report_dir/eco1_touched_nets.txt]
+# Read the nets that the patch touched, and the held nets that earlier rounds released
+# A round routes both; every other net keeps release 1.0's wires.
+set round [expr {[info exists ::env(ECO_ROUTE_ROUND)] ? $::env(ECO_ROUTE_ROUND) : 1}]
+set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : $route_end_iteration}]
 set touched [dict create]
-foreach name [split [string trim [read $handle]] \n] {
-  dict set touched $name 1
+set lists [list $report_dir/eco1_touched_nets.txt]
+if {$round > 1} {
+  lappend lists $report_dir/eco1_released_nets.txt
 }
-close $handle
+foreach path $lists {
+  set handle [open $path]
+  foreach name [split [string trim [read $handle]] \n] {
+    if {$name ne ""} {
+      dict set touched $name 1
+    }
+  }
+  close $handle
+}
 if {![dict size $touched]} {
   error "flow: no touched nets listed"
 }
+puts "flow: route round $round of [dict size $touched] nets, at most $iterations passes"
+set handle [open $report_dir/eco1_routed_nets.txt w]
+puts $handle [join [lsort [dict keys $touched]] \n]
+close $handle
 
 # Route the touched nets globally among the wires of all the others
 # A touched net with wires loses them; a new net has none, so one of its pins is connected
@@ -52,7 +67,11 @@ write_def $build_dir/eco1_held.def
 # Hold every other routed net as special shapes
 # The router reworks nets whose wires it finds in its way, and on release 1.0's routed database
 # it took up untouched nets until it stopped on pins without access (DRT-1231); a special net's
-# shapes are obstacles that it keeps clear of and never moves.
+# shapes are obstacles that it keeps clear of and never moves. The held nets' cell pins are
+# disconnected in this session, since the router crashed writing access points back for the
+# pins of special nets (odb::dbITerm::setAccessPoint); an unconnected pin is an obstacle just
+# the same. Their ports stay connected: without a net the router's reader crashed on them. The layout that keeps every connection is the DEF written above, into which the
+# routed nets are spliced.
 set held 0
 set shapes 0
 set iterator [odb::dbWirePathItr]
@@ -86,6 +105,9 @@ foreach net [$block getNets] {
   }
   odb::dbWire_destroy $wire
   $net setSpecial
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+  }
   incr held
 }
 
@@ -99,7 +121,7 @@ foreach net [$block getNets] {
 puts "flow: held $held nets as $shapes special shapes"
 
 # Route the touched nets in detail along their global routes
-detailed_route -output_drc $report_dir/eco1_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+detailed_route -output_drc $report_dir/eco1_drc.rpt -droute_end_iter $iterations -verbose 1
 set handle [open $report_dir/eco1_drc.rpt]
 set violations [regexp -all -line {^violation type} [read $handle]]
 close $handle
@@ -108,7 +130,7 @@ write_def $build_dir/eco1_routed.def
 
 # Count the route
 set handle [open $report_dir/eco1_route.rpt w]
-foreach {key value} [list nets_touched [dict size $touched] wires_removed $destroyed new_nets_marked $marked nets_held $held \
+foreach {key value} [list round $round nets_routed [dict size $touched] wires_removed $destroyed new_nets_marked $marked nets_held $held \
   held_shapes $shapes routing_violations $violations] {
   puts $handle "$key $value"
 }

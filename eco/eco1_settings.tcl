@@ -11,3 +11,8 @@ set eco_slew_margin_pct 10
 set eco_cap_margin_pct 10
 set eco_patch_setup_margin_ps 20
 set eco_patch_hold_margin_ps 5
+
+# Spread of the new cells: square bins of this side, each taking new cells up to this share of
+# its area before a gap in it costs extra distance
+set eco_bin_um 4
+set eco_bin_share 0.12

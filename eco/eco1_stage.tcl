@@ -258,12 +258,31 @@ proc row_windows {y xmin xmax} {
   return $windows
 }
 
+# New cells that crowd one spot leave the router no room among the held wires: in the first
+# route trials the violations that stayed gathered where 120 new cells took the gaps of a 10 by
+# 20 um area. So each square bin takes new cells up to a share of its area, and a gap that would
+# fill its bin beyond that costs distance in proportion.
+set bin_size [expr {int($eco_bin_um * $dbu)}]
+set bin_cap [expr {$eco_bin_share * $bin_size * $bin_size}]
+set bin_areas [dict create]
+proc crowd_cost {x y area} {
+  global bin_size bin_cap bin_areas
+  set key "[expr {$x / $bin_size}],[expr {$y / $bin_size}]"
+  set used [expr {[dict exists $bin_areas $key] ? [dict get $bin_areas $key] : 0.0}]
+  return [expr {max(0.0, ($used + $area) / $bin_cap - 1.0) * $bin_size}]
+}
+proc crowd_add {x y area} {
+  global bin_size bin_areas
+  dict incr bin_areas "[expr {$x / $bin_size}],[expr {$y / $bin_size}]" [expr {int($area)}]
+}
+
 set displaced {}
 set placed_new 0
 set search_rows 40
 foreach name [lsort [dict keys $new_cell_names]] {
   set inst [$block findInst $name]
   set width [[$inst getMaster] getWidth]
+  set area [expr {double($width) * [[$inst getMaster] getHeight]}]
   lassign [$inst getLocation] x y
   set home [expr {int(round(double($y - [lindex $line_ys 0]) / $row_height))}]
   set best {}
@@ -284,7 +303,8 @@ foreach name [lsort [dict keys $new_cell_names]] {
           }
           set want [expr {$row_xmin + int(round(double($x - $width / 2 - $row_xmin) / $site_width)) * $site_width}]
           set at [expr {min(max($want, $left), $right - $width)}]
-          set cost [expr {abs($at + $width / 2 - $x) + abs($row_y - $y)}]
+          set cost [expr {abs($at + $width / 2 - $x) + abs($row_y - $y)
+                          + [crowd_cost [expr {$at + $width / 2}] $row_y $area]}]
           if {$best eq "" || $cost < [lindex $best 0]} {
             set best [list $cost $row_y $at $orient]
           }
@@ -313,6 +333,7 @@ foreach name [lsort [dict keys $new_cell_names]] {
   $inst setLocation $at $row_y
   $inst setPlacementStatus PLACED
   lappend kept [list $at [expr {$at + $width}] 0 $inst]
+  crowd_add [expr {$at + $width / 2}] $row_y $area
   dict set occupants $row_y [lsort -integer -index 0 $kept]
   incr placed_new
 }

@@ -105,8 +105,8 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1004
+max = 1040
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3196
+max = 3194
