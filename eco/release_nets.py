@@ -4,7 +4,8 @@
 A route round leaves violations where the touched nets could not find room among the held
 wires. The nets that the next round routes again are the held nets that the violations name,
 and the held nets with a wire on the violation's layer within a margin of it, so that the
-router may move them too. The list only grows from round to round.
+router may move them too. Clock nets stay held, so that the clock tree keeps release 1.0's wires. The
+list only grows from round to round. Names are the database's, escapes and all.
 """
 
 import argparse
@@ -32,15 +33,18 @@ def read_markers(path):
     return markers
 
 
-def wire_boxes(def_path):
-    """Boxes of the regular wires of each net on the lower layers, in um"""
+def wire_boxes(def_path, clocks):
+    """Boxes of the regular wires of each net on the lower layers, in um; clock nets apart"""
     text = open(def_path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     start = text.index("\nNETS ")
     end = text.index("\nEND NETS", start)
     boxes = {}
     for entry in re.finditer(r"^\s*-\s+(\S+)(.*?);\s*$", text[start:end], re.M | re.S):
-        name = entry.group(1).replace("\\[", "[").replace("\\]", "]")
+        name = entry.group(1)
+        if re.search(r"\+\s*USE\s+CLOCK\b", entry.group(2)):
+            clocks.add(name)
+            continue
         for part in re.split(r"\b(?:ROUTED|NEW)\b", entry.group(2))[1:]:
             words = part.split()
             if not words or words[0] not in LOWER_LAYERS:
@@ -77,7 +81,8 @@ def main():
         pass
     named = {net for nets, _, _ in markers for net in nets if net not in routed}
     near = set()
-    boxes = wire_boxes(args.held)
+    clocks = set()
+    boxes = wire_boxes(args.held, clocks)
     for name, shapes in boxes.items():
         if name in routed or name in named:
             continue
@@ -88,11 +93,14 @@ def main():
                 near.add(name)
                 break
     before = len(released)
+    kept_clocks = named & clocks
+    named -= clocks
     released |= named | near
     with open(args.out, "w") as out:
         out.write("\n".join(sorted(released)) + "\n")
-    print("release_nets: %d violations, %d held nets named by them, %d more within %.1f um; %d released in all (%d before)"
-          % (len(markers), len(named), len(near), args.margin, len(released), before))
+    print("release_nets: %d violations, %d held nets named by them (%d clock nets among them stay held), %d more "
+          "within %.1f um; %d released in all (%d before)"
+          % (len(markers), len(named), len(kept_clocks), len(near), args.margin, len(released), before))
     return 0
 
 
