@@ -33,14 +33,16 @@ set handle [open $report_dir/eco1_routed_nets.txt w]
 puts $handle [join [lsort [dict keys $touched]] \n]
 close $handle
 
-# Route the touched nets globally among the wires of all the others
-# A touched net with wires loses them; a new net has none, so one of its pins is connected
-# again, which marks it for the incremental global route just the same.
+# Route the touched nets globally among the routes of all the others
+# Release 1.0's database keeps every net's global routing guides. The touched nets lose their
+# wires; those that had guides keep them, and the global router routes the nets without
+# guides (the patch's new nets and the nets whose pins it rewired) among the others' guides.
+# The incremental global route (-start_incremental, -end_incremental) changed no guide here,
+# and the detailed router left every net without a guide unrouted, silently.
 dict for {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $clock_route_layers
-global_route -start_incremental
 set destroyed 0
 set marked 0
 dict for {name value} $touched {
@@ -51,15 +53,23 @@ dict for {name value} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
-  } elseif {[llength [$net getITerms]]} {
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
+  }
+  if {![llength [$net getGuides]]} {
     incr marked
   }
 }
-global_route -end_incremental
-puts "flow: [dict size $touched] nets touched: $destroyed lost their wires, $marked new nets marked"
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion -verbose
+set unguided {}
+dict for {name value} $touched {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && ![llength [$net getGuides]]} {
+    lappend unguided $name
+  }
+}
+if {[llength $unguided]} {
+  error "flow: [llength $unguided] touched nets have no guide after the global route, first [lindex $unguided 0]"
+}
+puts "flow: [dict size $touched] nets touched: $destroyed lost their wires, $marked had no guide and were routed globally"
 
 # Write the layout with every other net's wires
 write_def $build_dir/eco1_held.def
@@ -126,12 +136,29 @@ set handle [open $report_dir/eco1_drc.rpt]
 set violations [regexp -all -line {^violation type} [read $handle]]
 close $handle
 puts "flow: $violations routing violations left on the touched nets"
+
+# Every routed net with two pins or more has wires; the router leaves a net without guides
+# unrouted and says nothing
+set unrouted 0
+dict for {name value} $touched {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    if {$unrouted < 10} {
+      puts "flow: unrouted $name"
+    }
+    incr unrouted
+  }
+}
+puts "flow: $unrouted routed nets left without wires"
+if {$unrouted} {
+  set violations [expr {$violations + $unrouted}]
+}
 write_def $build_dir/eco1_routed.def
 
 # Count the route
 set handle [open $report_dir/eco1_route.rpt w]
-foreach {key value} [list round $round nets_routed [dict size $touched] wires_removed $destroyed new_nets_marked $marked nets_held $held \
-  held_shapes $shapes routing_violations $violations] {
+foreach {key value} [list round $round nets_routed [dict size $touched] wires_removed $destroyed nets_without_guides $marked nets_held $held \
+  held_shapes $shapes unrouted_nets $unrouted routing_violations $violations] {
   puts $handle "$key $value"
 }
 close $handle

@@ -1,0 +1,118 @@
+ECO 1, second record: a proved patch and the route in rounds
+=============================================================
+
+This record follows ``runs/eco1_01_control_register.rst``. It covers the
+gate-level patch made again with every choice proved, the patch stage with
+the new cells spread, the checks of the logic on the patched database, the
+trials that found why the route of the touched nets did not end, and the
+route, sign-off and hand-off of the ECO level that followed. The runs used
+release 1.0's build folder (route 9) and the commits from ``8e30e7d`` to the
+commit that adds this record.
+
+Gate-level patch, proved
+------------------------
+
+The first patch chose cut points and override conditions whose values agreed
+on random patterns; six next states then differed from the patched RTL
+(``eco1_01``). ``eco/control_patch.py`` now proves each choice with
+yosys-abc's SAT solver and copies the cones again without the false ones
+(plan, First functional ECO). On release 1.0's ``final.v`` and the synthesis
+of the patched RTL, with 2^16 patterns a word (the default):
+
+.. code-block:: text
+
+   control_patch: 15 registers added, 88 registers with a new next state, seen in 27993 of 65536 patterns (263 s)
+   control_patch: copied 470 cells into the cones (405 s)
+   control_patch: proof 1: 3227 cut points (33 false), 103 next states (1 differ), 470 cells (407 s)
+   control_patch: copied 471 cells into the cones (440 s)
+   control_patch: proof 2: 0 cut points (0 false), 103 next states (0 differ), 471 cells (441 s)
+   control_patch: proof 2: 17158 other next states and outputs, 0 differ (471 s)
+   control_patch: every patched next state proved equal to the new synthesis (103 registers, 3194 cut points, 0 overrides taken back)
+   control_patch: 295 old cells left without a load
+   control_patch: 16 registers renamed to the new synthesis' names
+
+The 33 false cut points include the one that took ``u_translator.retry``'s
+enable from a net that agrees with the segment take on every pattern
+(``_073646_``), and nets of the register block's read path that differ only
+when high bits of the occupancy counts are set, the causes of the six misses
+of the first patch. Run with 2^14 patterns a word, the patterns saw only 45
+of the 88 changed registers; the proof of the other next states found the 43
+others, and the script patched them too (103 registers, 517 cells). With
+2^18 (the first patch's setting) the script takes 26 minutes; 2^16 gave one
+cell more than 2^18's first patch and takes 8.
+
+The same script renames the 16 TOKEN_TIMEOUT flip-flops, whose mapped names
+changed with the enable's polarity (``$_SDFFE_PN0N_`` to ``$_SDFFE_PN0P_``);
+the frozen table lists their old names with the reason.
+
+Patch stage with the new cells spread
+-------------------------------------
+
+``eco/eco1_stage.tcl`` on release 1.0's ``final.odb`` with the new patch:
+
+.. code-block:: text
+
+   flow: patch added 486 cells (with 0 tie cells) and removed 295
+   flow: repair added 18 cells
+   worst slack max 20.40
+   worst slack min 6.48
+   flow: placed 504 new cells, displacing 599 fill and decap cells
+   flow: 1597 nets touched
+   flow: renamed 16 registers to the new synthesis' names
+
+Logic of the patched database
+-----------------------------
+
+``signoff run`` of a scratch copy of ``signoff/xcopy_engine_eco1.toml`` whose
+``files.odb`` names the patched, unrouted database (``7_0_patched.odb``, the
+stage run before the spread; the spread moves no logic), ``--only
+equiv,rtl,structure,crossings,frozen -j 3``:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 82 s
+   PASS  crossings    6 of 6 items passed, 196 s
+   PASS  equiv        6 of 6 items passed, 211 s
+   PASS  frozen       6 of 6 items passed, 382 s
+           note: placement: frozen.except allows 311 changes
+   PASS  rtl          6 of 6 items passed, 394 s
+
+``equiv``: 631 of 631 outputs, 16,630 of 16,630 next states, clocks and
+resets, 1,525 of 1,525 macro inputs proved equal to the synthesis of the
+patched RTL. ``rtl``: 16,661 of 16,661 next states proved equal to the
+patched RTL. ``frozen``: cells_added 520, cells_removed 311, cells_resized 3,
+cells_moved 0.
+
+The own check ``patch`` (a comparison of the two netlists on random
+patterns) passed the first patch, which ``rtl`` failed; it was a weaker copy
+of sign-off's ``equiv`` and is removed.
+
+Why the route did not end
+-------------------------
+
+The third attempt of ``eco1_01`` was run again to pass 10 (12 threads): 6,954
+violations after pass 0, 195 after pass 9. All 195 involved a touched net;
+176 lay in the area of 120 new cells between x = 30 and 60 um and y = 30 and
+60 um, and 142 were on M2 between a touched net and a held one (88 held nets
+named). The session then crashed as the router wrote its access points back
+(``odb::dbITerm::setAccessPoint`` in ``io::Writer::updateDbAccessPoints``),
+so that attempt could never have saved its route. Trials to find the cause,
+each from the patched database:
+
+- ``pin_access`` alone, every net regular: completes (13 min).
+- ``pin_access`` after the nets are held as special nets: the same crash.
+- ``pin_access`` before holding, then ``detailed_route -no_pin_access``:
+  stops on pins of untouched flip-flops without an access point (DRT-1231).
+- The held nets' cell pins disconnected (ports kept): two passes, 7,997 and
+  2,201 violations, and the route written back without a crash.
+- The held nets' ports disconnected too: the router's reader crashed
+  (``TopLayerBTermHandler::processBTermsAboveTopLayer``).
+
+The route stage now disconnects the held nets' cell pins in its session, and
+routes in rounds, releasing the held nets beside the violations left after
+the first 8 passes.
+
+Route in rounds
+---------------
+
+(filled in below as the runs end)
