@@ -33,15 +33,17 @@ def read_markers(path):
     return markers
 
 
-def wire_boxes(def_path, clocks):
+def wire_boxes(def_path, clocks, regular):
     """Boxes of the regular wires of each net on the lower layers, in um; clock nets apart"""
     text = open(def_path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     start = text.index("\nNETS ")
     end = text.index("\nEND NETS", start)
     boxes = {}
+    regular.clear()
     for entry in re.finditer(r"^\s*-\s+(\S+)(.*?);\s*$", text[start:end], re.M | re.S):
         name = entry.group(1)
+        regular.add(name)
         if re.search(r"\+\s*USE\s+CLOCK\b", entry.group(2)):
             clocks.add(name)
             continue
@@ -79,10 +81,12 @@ def main():
         released = set(open(args.out).read().split())
     except FileNotFoundError:
         pass
+    # Supply nets are special nets, never released
     named = {net for nets, _, _ in markers for net in nets if net not in routed}
     near = set()
     clocks = set()
-    boxes = wire_boxes(args.held, clocks)
+    regular = set()
+    boxes = wire_boxes(args.held, clocks, regular)
     for name, shapes in boxes.items():
         if name in routed or name in named:
             continue
@@ -94,7 +98,7 @@ def main():
                 break
     before = len(released)
     kept_clocks = named & clocks
-    named -= clocks
+    named = (named - clocks) & regular
     released |= named | near
     with open(args.out, "w") as out:
         out.write("\n".join(sorted(released)) + "\n")
