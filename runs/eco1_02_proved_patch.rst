@@ -112,7 +112,41 @@ The route stage now disconnects the held nets' cell pins in its session, and
 routes in rounds, releasing the held nets beside the violations left after
 the first 8 passes.
 
+The guides were the next cause. The merge of that trial's route failed on
+504 nets without wires: the patch's new nets had no global routing guide,
+since the incremental global route (``-start_incremental``,
+``-end_incremental``) changed no guide at all (counted before and after it:
+798 of the old touched nets with release 1.0's guides, 0 of the 471 new
+nets with two pins or more), and the detailed router left every net without
+a guide unrouted and reported no violation for it. So every earlier route
+attempt, the third of ``eco1_01`` included, had routed the old touched nets
+only. A plain ``global_route`` on the same database routes the nets without
+guides and keeps the others' (GRT: 504 nets routed, 15 s); the route stage
+now uses it and fails on a routed net left without wires.
+
 Route in rounds
 ---------------
 
-(filled in below as the runs end)
+``make build/eco1/flow/7_routed.odb ROUTE_THREADS=12`` (the stage, then round
+1); round 2 was started by hand with the same command after
+``eco/release_nets.py`` had failed the first time (it unescaped the
+database's names and released the supply net VDD; both are mended).
+
+.. code-block:: text
+
+   flow: route round 1 of 1597 nets, at most 8 passes
+   flow: 1597 nets touched: 1093 lost their wires, 504 had no guide and were routed globally
+   flow: held 103819 nets as 1969997 special shapes
+   flow: 747 routing violations left on the touched nets
+   flow: 0 routed nets left without wires
+   release_nets: 747 violations, 193 held nets named by them (3 clock nets among them stay held), 550 more within 0.2 um; 743 released in all (0 before)
+   flow: route round 2 of 2340 nets, at most 64 passes
+   flow: 2340 nets touched: 1836 lost their wires, 504 had no guide and were routed globally
+   flow: held 103076 nets as 1915191 special shapes
+
+Round 1's violations by pass: 7,997 (pass 0), 2,730, 2,126, 1,187, 947, 871,
+818, 789, 747. Of the 747, 403 lay in one 10 um square (x and y from 40 to
+50 um), where 69 new cells sit; 468 were between a touched and a held net,
+216 between two touched nets, mostly shorts and end-of-line keep-outs on
+M2. With the named and neighbouring held nets released, round 2 went 2,113,
+274, 75, 47, 30, 14 in its first passes and then held between 5 and 38.
