@@ -150,3 +150,57 @@ Round 1's violations by pass: 7,997 (pass 0), 2,730, 2,126, 1,187, 947, 871,
 216 between two touched nets, mostly shorts and end-of-line keep-outs on
 M2. With the named and neighbouring held nets released, round 2 went 2,113,
 274, 75, 47, 30, 14 in its first passes and then held between 5 and 38.
+
+Round 2 ended after its 64 passes with 9 violations at two spots, each a
+4 nm gap on M2 between a touched net and a held one (x = 30.41, y = 46.01 um
+and x = 48.59, y = 54.14 um). Round 3 released 14 more held nets (757 in
+all, 2,354 nets routed) and went 2,579, 2,416, 247, 46, 23, 18 in its first
+passes, then held between 7 and 12 (pass 33 at 08:33). (Its end is recorded
+below if it came before this record landed.)
+
+Round 2's layout, merged and timed (trial)
+------------------------------------------
+
+In a scratch folder, round 2's routed nets were spliced into its held layout
+(``splice_def: 2340 touched nets taken from the routed layout``) and merged
+(``eco/eco1_merge.tcl``: 1,275 refill cells, 295 empty nets removed), and
+release 1.0's ``flow/eco.tcl``, ``flow/eco_swap.tcl`` and ``flow/eco_check.tcl``
+ran on it (3 threads). With the 9 violations left this is not a sign-off
+layout; it shows what the ECO's timing will be close to.
+
+.. code-block:: text
+
+   flow: slack before
+   setup_SS_wns_ps -33.1
+   hold_SS_wns_ps 12.5
+   setup_FF_wns_ps 182.0
+   hold_FF_wns_ps -0.3
+   flow: after setup round 1, 203 swaps, setup WNS 18.2 ps, TNS 0.0 ps, 0 slew violations at SS
+   eco_check FF alone, final: setup 187.2 ps, hold -0.3 ps (TNS -0.3 ps)
+   eco_check SS alone, final: setup 18.2 ps, hold 12.5 ps
+
+The worst setup paths before the swaps run from the register block's target
+entries into the parser's target registers (-33.1 ps), as in release 1.0
+before its swaps. The one hold miss at FF is a scan path,
+``u_desc_parser.window_low[128]`` through its hold buffer ``hold23070`` to
+``window_high[79]/SI`` (-0.3 ps); release 1.0 had +2.4 ps at FF. It needs a
+hold repair on the routed database, which release 1.0's ECO scripts do not
+make (their buffer repair is off).
+
+What is left
+------------
+
+- A route that ends clean: the rounds bring the violations from 747 to 9 but
+  the last spots between a touched and a held net on M2 stay. Next: cap each
+  round's passes (8, 24, 64) with a DRC report every few passes, so that a
+  stalled round hands its spots on; release with a wider margin at the last
+  spots; and spread the new cells by count per bin (a trial took the worst
+  10 um square from 69 to 47 new cells), which the route has not been run on.
+- A hold repair of the ECO's own on the routed database (one scan path at FF).
+- Then the merge, release 1.0's ECO scripts, final views, hand-off views, own
+  checks and the whole sign-off run of the ECO level; release 1.1.
+- The ECO's stages after the patch stage were run by hand in this session
+  with the make recipe's commands (the rounds after the release script was
+  mended), so one ``make`` of the ECO from its start has not been shown.
+  ``make eco1-patch`` did write the patch, chain order and frozen table again
+  equal to the committed ones.

@@ -36,3 +36,7 @@ route_09_clock_spacing (ECO swaps),ECO threshold swaps (extracted; hold at FF al
 route_09_clock_spacing (sign-off),whole sign-off run of make signoff (worst of SS/TT/FF; hold at FF),14.0,0.0,2.4,0,0,14204.3
 eco1_01_control_register (patch and repair),ECO patch and repair on release 1.0 (placement estimates; setup margin 20 ps),20.4,n/a,6.5,n/a,n/a,n/a
 eco1_01_control_register (route attempt 2),ECO route of touched nets with others held (stopped after pass 7),n/a,n/a,n/a,0,1371 after pass 7,n/a
+eco1_02_proved_patch (patch and repair),ECO patch and repair with the proved patch (placement estimates; setup margin 20 ps),20.4,n/a,6.5,n/a,n/a,n/a
+eco1_02_proved_patch (route round 1),ECO route round 1 of 1597 nets with the others held (8 passes),n/a,n/a,n/a,n/a,747,n/a
+eco1_02_proved_patch (route round 2),ECO route round 2 of 2340 nets with 743 held nets released (64 passes),n/a,n/a,n/a,n/a,9,n/a
+eco1_02_proved_patch (round 2 swaps; trial),release 1.0's ECO extraction and swaps on round 2's merged layout (scratch; hold at FF alone),18.2,0.0,-0.3,n/a,9,n/a

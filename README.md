@@ -46,16 +46,21 @@ levels, faults, record`, with `runs/signoff.csv` unchanged by `--record`.
 (Force Unit Access and Limited Retry in dword 12 of the drive commands;
 `doc/interface.rst`, Registers and Drive commands; plan, First functional
 ECO). The RTL, bench and model changes are patches in `eco/`, which pass the
-bench on the patched copy. The gate-level patch and its patch and repair
-stage on release 1.0's database are built, but the route of the touched nets
-has not converged in three attempts, and the patched netlist fails `rtl` on
-six registers (`runs/eco1_01_control_register.rst`). Release 1.0 stays
-buildable and signed off, unchanged.
+bench on the patched copy. The gate-level patch is now proved by SAT choice
+by choice, and on the patched, unrouted database sign-off's `equiv`, `rtl`,
+`frozen`, `structure` and `crossings` pass. The route of the touched nets
+runs in rounds that release the held nets beside the violations; at this
+commit the second round left 9 violations at two spots, and the third was
+running when this commit landed (`runs/eco1_02_proved_patch.rst`). The
+layout checks, timing, hand-off views and own checks of the ECO were not run
+on a clean route. Release 1.0 stays buildable and signed off, unchanged.
 
 ## Release 1.1: the CONTROL register ECO
 
-Figures are from the runs in `runs/eco1_01_control_register.rst`, on release
-1.0's build folder and the patches of `1fed0a6`.
+Bench figures are from `runs/eco1_01_control_register.rst` (patches of
+`1fed0a6`, unchanged since); patch, logic and route figures from
+`runs/eco1_02_proved_patch.rst` (commits `8e30e7d` to this one), on release
+1.0's build folder.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
@@ -66,12 +71,13 @@ Figures are from the runs in `runs/eco1_01_control_register.rst`, on release
 | Ports with CONTROL at 0 | as release 1.0, cycle for cycle | release 1.0's ten transcripts equal | bench on the patched copy |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off `mutants` |
 | Coverage | 90 % of lines and branches | 100 %, 99.83 % | sign-off `coverage` |
-| Patched netlist against the patched RTL | equal | **not met**: 6 of 16,661 next states differ | sign-off `rtl` on the unrouted patched database |
+| Patched netlist against the resynthesized patched RTL | equal | equal: 631 outputs, 16,630 next states, clocks, resets, 1,525 macro inputs | sign-off `equiv` on the unrouted patched database |
+| Patched netlist against the patched RTL | equal | equal: 16,661 next states | sign-off `rtl` on the unrouted patched database |
 | `cells_moved` | 0 | 0 | sign-off `frozen` on the unrouted patched database |
-| `cells_added` | at most 1,004 | 502 before the route and refill | sign-off `frozen` on the unrouted patched database |
-| `nets_rerouted` | at most 3,196 | not measured (no routed database) | |
-| Route of the touched nets | no violation | **not met**: 169 violations at best (pass 16 of the third attempt), unfinished | route stage, `runs/eco1_01_control_register.rst` |
-| Layout checks, timing, IR, DRC, LVS, own checks | release 1.0's targets | not run (no routed database) | |
+| `cells_added` | at most 1,040 | 520 before the route and refill | sign-off `frozen` on the unrouted patched database |
+| `nets_rerouted` | at most 3,194 | not measured (no clean route); the second round routed 2,340 nets | route stage |
+| Route of the touched nets | no violation | **not met** at this commit: 9 violations after round 2 (two spots, M2 spacing between a touched and a held net); round 3 unfinished | route stage |
+| Layout checks, timing, IR, DRC, LVS, own checks | release 1.0's targets | not run (no clean route) | |
 
 ## Release 1.0: targets and results
 
@@ -228,15 +234,20 @@ Open and weaknesses:
   die, and the own check `abstract` fails on the old abstract and passes on
   the new one; a rebuild of release 1.0 at this commit writes the corrected
   abstract.
-- The ECO level (release 1.1) is open: the route of its touched nets has not
-  converged in three attempts, the gate-level patch takes cut points and
-  override conditions that agree on random patterns only, which left six
-  registers wrong, and the layout checks, hand-off views and release of the
-  ECO were not run (`runs/eco1_01_control_register.rst`, and
-  `signoff/pending` for each check). `make signoff` and `make release` now
-  build and judge both levels, so both end with a failure until the ECO is
-  closed; `make signoff-xcopy_engine` and `make release-xcopy_engine` judge
-  release 1.0 alone.
+- The ECO level (release 1.1) is open: its route has not ended clean (9
+  violations after the second round), and the layout checks, hand-off views,
+  own checks and release of the ECO were not run
+  (`runs/eco1_02_proved_patch.rst`, and `signoff/pending` for each check).
+  `make signoff` and `make release` build and judge both levels, so both end
+  with a failure until the ECO is closed; `make signoff-xcopy_engine` and
+  `make release-xcopy_engine` judge release 1.0 alone. The ECO's stages after
+  the patch stage were run by hand with make's commands in this session (the
+  route rounds after a fix of the release script), so one `make` of the ECO
+  from its start has not been shown.
+- The ECO's new cells still crowd the register block's read path (69 in one
+  10 um square); the spread by a share of each bin's area moved few of them.
+  A cap by count per bin (2 in 4 um) took that square to 47 in a trial, not
+  routed.
 - The design review of the ECO raised two points on the specification that
   hold for release 1.0 too (`doc/design_review.rst`, ECO-R1 and ECO-R2): the
   error of an access cut by a core reset comes at the fourth `apb_clk` edge
