@@ -587,9 +587,12 @@ of the register block's read multiplexer all want the same few square
 microns, so each 4 um square bin takes new cells up to 12 % of its area, and a
 gap that would fill its bin beyond that costs distance in proportion.
 
-The route stage (``eco/eco1_route.tcl``) routes the touched nets globally
-among release 1.0's wires (an incremental global route with their wires
-removed), then holds every other routed net as special shapes, which the
+The route stage (``eco/eco1_route.tcl``) removes the touched nets' wires and
+routes globally the nets without a guide (the patch's new nets, and nets
+whose pins it moved), among the guides that release 1.0's database keeps for
+every net; the incremental global route changed no guide, and the detailed
+router silently leaves a net without a guide unrouted, so the stage fails on
+a routed net left without wires. It then holds every other routed net as special shapes, which the
 detailed router keeps clear of and never moves, and routes the touched nets
 in detail. In that session the held nets' cell pins are disconnected, since
 the router crashed writing access points back for the pins of special nets;
