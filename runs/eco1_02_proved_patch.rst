@@ -155,8 +155,12 @@ Round 2 ended after its 64 passes with 9 violations at two spots, each a
 4 nm gap on M2 between a touched net and a held one (x = 30.41, y = 46.01 um
 and x = 48.59, y = 54.14 um). Round 3 released 14 more held nets (757 in
 all, 2,354 nets routed) and went 2,579, 2,416, 247, 46, 23, 18 in its first
-passes, then held between 7 and 12 (pass 33 at 08:33). (Its end is recorded
-below if it came before this record landed.)
+passes, then held between 7 and 23 and ended after its 64 passes with 10
+violations (57 minutes on 12 threads): 4 corner spacings and 6 end-of-line
+keep-outs on M2 at five other spots (x from 44.6 to 56.6 um, y from 39.9 to
+70.1 um), round 2's two spots mended. The make recipe stops there
+(``flow: violations left after 3 route rounds``); no routed database was
+saved.
 
 Round 2's layout, merged and timed (trial)
 ------------------------------------------
@@ -190,8 +194,9 @@ make (their buffer repair is off).
 What is left
 ------------
 
-- A route that ends clean: the rounds bring the violations from 747 to 9 but
-  the last spots between a touched and a held net on M2 stay. Next: cap each
+- A route that ends clean: the rounds bring the violations from 747 to 9
+  and 10, but each round leaves a few spots on M2 between touched and held
+  nets, and a new round moves them rather than ending them. Next: cap each
   round's passes (8, 24, 64) with a DRC report every few passes, so that a
   stalled round hands its spots on; release with a wider margin at the last
   spots; and spread the new cells by count per bin (a trial took the worst

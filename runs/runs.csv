@@ -40,3 +40,4 @@ eco1_02_proved_patch (patch and repair),ECO patch and repair with the proved pat
 eco1_02_proved_patch (route round 1),ECO route round 1 of 1597 nets with the others held (8 passes),n/a,n/a,n/a,n/a,747,n/a
 eco1_02_proved_patch (route round 2),ECO route round 2 of 2340 nets with 743 held nets released (64 passes),n/a,n/a,n/a,n/a,9,n/a
 eco1_02_proved_patch (round 2 swaps; trial),release 1.0's ECO extraction and swaps on round 2's merged layout (scratch; hold at FF alone),18.2,0.0,-0.3,n/a,9,n/a
+eco1_02_proved_patch (route round 3),ECO route round 3 of 2354 nets with 757 held nets released (64 passes),n/a,n/a,n/a,n/a,10,n/a

@@ -49,9 +49,9 @@ ECO). The RTL, bench and model changes are patches in `eco/`, which pass the
 bench on the patched copy. The gate-level patch is now proved by SAT choice
 by choice, and on the patched, unrouted database sign-off's `equiv`, `rtl`,
 `frozen`, `structure` and `crossings` pass. The route of the touched nets
-runs in rounds that release the held nets beside the violations; at this
-commit the second round left 9 violations at two spots, and the third was
-running when this commit landed (`runs/eco1_02_proved_patch.rst`). The
+runs in rounds that release the held nets beside the violations; the
+second round left 9 violations at two spots and the third, the last, 10 at
+five others (`runs/eco1_02_proved_patch.rst`). The
 layout checks, timing, hand-off views and own checks of the ECO were not run
 on a clean route. Release 1.0 stays buildable and signed off, unchanged.
 
@@ -76,7 +76,7 @@ Bench figures are from `runs/eco1_01_control_register.rst` (patches of
 | `cells_moved` | 0 | 0 | sign-off `frozen` on the unrouted patched database |
 | `cells_added` | at most 1,040 | 520 before the route and refill | sign-off `frozen` on the unrouted patched database |
 | `nets_rerouted` | at most 3,194 | not measured (no clean route); the second round routed 2,340 nets | route stage |
-| Route of the touched nets | no violation | **not met** at this commit: 9 violations after round 2 (two spots, M2 spacing between a touched and a held net); round 3 unfinished | route stage |
+| Route of the touched nets | no violation | **not met**: 9 violations after round 2 (two spots), 10 after round 3 (five other spots), M2 spacing between touched and held nets | route stage |
 | Layout checks, timing, IR, DRC, LVS, own checks | release 1.0's targets | not run (no clean route) | |
 
 ## Release 1.0: targets and results
@@ -235,7 +235,7 @@ Open and weaknesses:
   the new one; a rebuild of release 1.0 at this commit writes the corrected
   abstract.
 - The ECO level (release 1.1) is open: its route has not ended clean (9
-  violations after the second round), and the layout checks, hand-off views,
+  violations after the second round, 10 after the third and last), and the layout checks, hand-off views,
   own checks and release of the ECO were not run
   (`runs/eco1_02_proved_patch.rst`, and `signoff/pending` for each check).
   `make signoff` and `make release` build and judge both levels, so both end
