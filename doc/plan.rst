@@ -600,16 +600,30 @@ an unconnected pin is an obstacle to the router just the same, and the layout
 that keeps every connection is the DEF written before the nets were held.
 The first round stops after 8 passes. Where violations are left,
 ``eco/release_nets.py`` releases the held nets that they name and the held
-nets with a wire on the violation's layer within 0.2 um of it, and the next
-round routes those with the touched nets, from the patched database, to the
-end (at most three rounds; a violation left after the last fails the stage).
-The routed nets' wiring is then spliced into the layout that keeps every
-other net's wires as they were (``eco/splice_def.py``), and the merge stage
+nets with a wire on the violation's layer within 0.2 um of it, and the
+second round routes those with the touched nets, from the patched database,
+to the end. A second round from the patched database with more nets released
+only moved the violations elsewhere (round 3 of run ``eco1_02_proved_patch``:
+9 violations at two spots became 10 at five others), so where the second
+round leaves violations, repair rounds follow instead: each splices the
+layout so far, lists afresh every net, routed or held, that a violation
+names or that has a wire on its layer within 1.0 um of it (clock nets apart), and reads
+the spliced layout to reroute only those, every other net held with the
+wires that release 1.0 or an earlier round gave it (at most six rounds in
+all; a violation left after the last fails the stage). In a layout read from
+DEF no net has a guide; the global router then routed only the listed nets,
+whose wires the round had removed, and left the others on their wires.
+The last round's nets are then spliced into the layout that keeps every
+other net's wires (``eco/splice_def.py``), and the merge stage
 (``eco/eco1_merge.tcl``) refills the gaps and saves the routed database
 before any extraction. Release 1.0's own ECO scripts then extract, swap
-threshold flavours against the last misses, check hold at FF and setup at SS
-each alone, and write the final views, in the ECO's folder
-``build/eco1/flow``.
+threshold flavours against the last misses, and check hold at FF and setup
+at SS each alone. A hold path that still misses at FF then gets one cell of
+its data path, nearest the endpoint, swapped to the next slower flavour of
+the same footprint (``eco/eco1_hold.tcl``; SLVT to LVT, LVT to RVT, flops
+included, since slowing a flop only lengthens its clock-to-output delay);
+the FF check runs again, then the SS check, and the final views are written
+in the ECO's folder ``build/eco1/flow``.
 
 The router could not take the incremental route that release 1.0's own ECO
 stage uses. After an incremental global route it took up nets that the patch

@@ -67,36 +67,33 @@ $(ECO_FLOW)/eco1_route.inputs: $(ECO_FLOW)/7_0_patched.odb eco/eco1_route.tcl ec
 $(ECO_FLOW)/7_0_patched.odb: $(ECO_FLOW)/eco1_stage.inputs
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_LOGS)/eco1_stage.log eco/eco1_stage.tcl
 
-# The touched nets are routed with every other net held as special shapes, then spliced into
-# the layout that keeps the other nets' wires as they were. The first round stops after a few
-# passes; where violations are left, the held nets that they name or that lie beside them are
-# released, and the next round routes them with the touched nets, from the patched database.
-ECO_ROUTE_ROUNDS ?= 3
+# The touched nets are routed in rounds with every other net held as special shapes, then
+# spliced into the layout that keeps the other nets' wires as they were (eco/route_rounds.sh
+# says how the rounds go). ECO_ROUTE_RESUME=N goes on from round N's outputs in place.
+ECO_ROUTE_ROUNDS ?= 6
 ECO_FIRST_ROUND_PASSES ?= 8
+ECO_REPAIR_MARGIN ?= 1.0
+ECO_CONFLICT_MARGIN ?= 0.036
+ECO_CHECK_MARGIN ?= 0.0
+ECO_ROUTE_RESUME ?= 0
 ECO_ROUTE = $(ECO_ENV) FLOW_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS)
-$(ECO_FLOW)/7_routed.odb: $(ECO_FLOW)/eco1_route.inputs eco/release_nets.py eco/splice_def.py eco/eco1_merge.tcl
-	rm -f $(ECO_FLOW)/reports/eco1_released_nets.txt $(ECO_FLOW)/reports/eco1_route.rpt
-	ECO_ROUTE_ROUND=1 ECO_ROUTE_ITERATIONS=$(ECO_FIRST_ROUND_PASSES) $(ECO_ROUTE) -log $(ECO_LOGS)/eco1_route_1.log \
-	  eco/eco1_route.tcl
-	round=1; while ! grep -qx 'routing_violations 0' $(ECO_FLOW)/reports/eco1_route.rpt; do \
-	  if [ $$round -ge $(ECO_ROUTE_ROUNDS) ]; then echo "flow: violations left after $$round route rounds"; exit 1; fi; \
-	  cp $(ECO_FLOW)/reports/eco1_drc.rpt $(ECO_FLOW)/reports/eco1_drc_$$round.rpt; \
-	  $(FLOW_PYTHON) eco/release_nets.py $(ECO_FLOW)/reports/eco1_drc.rpt $(ECO_FLOW)/eco1_held.def \
-	    $(ECO_FLOW)/reports/eco1_routed_nets.txt $(ECO_FLOW)/reports/eco1_released_nets.txt || exit 1; \
-	  round=$$((round + 1)); \
-	  ECO_ROUTE_ROUND=$$round $(ECO_ROUTE) -log $(ECO_LOGS)/eco1_route_$$round.log eco/eco1_route.tcl || exit 1; \
-	done
-	$(FLOW_PYTHON) eco/splice_def.py $(ECO_FLOW)/eco1_held.def $(ECO_FLOW)/eco1_routed.def \
-	  $(ECO_FLOW)/reports/eco1_routed_nets.txt $(ECO_FLOW)/eco1_spliced.def
+ECO_LEFS = $(KIT_DIR)/asap7_tech_7m.lef $(addprefix $(PLATFORM_DIR)/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef)
+$(ECO_FLOW)/7_routed.odb: $(ECO_FLOW)/eco1_route.inputs eco/route_rounds.sh eco/release_nets.py eco/splice_def.py \
+  eco/conflict_nets.py eco/eco1_check_route.tcl eco/eco1_merge.tcl $(FLOW_BUILD)/final.def
+	ECO_FLOW=$(ECO_FLOW) ECO_LOGS=$(ECO_LOGS) ECO_ROUTE="$(ECO_ROUTE)" FLOW_PYTHON=$(FLOW_PYTHON) \
+	  ECO_START_DEF=$(FLOW_BUILD)/final.def ECO_LEFS="$(ECO_LEFS)" ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
+	  ECO_FIRST_ROUND_PASSES=$(ECO_FIRST_ROUND_PASSES) ECO_REPAIR_MARGIN=$(ECO_REPAIR_MARGIN) \
+	  ECO_CONFLICT_MARGIN=$(ECO_CONFLICT_MARGIN) ECO_CHECK_MARGIN=$(ECO_CHECK_MARGIN) ECO_ROUTE_RESUME=$(ECO_ROUTE_RESUME) bash eco/route_rounds.sh
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_LOGS)/eco1_merge.log eco/eco1_merge.tcl
 
 $(ECO_FLOW)/scan_chains.txt: eco/control_scan_chains.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Extraction, threshold swaps and final views by release 1.0's own scripts, in the ECO's folder
+# Extraction, threshold swaps and final views by release 1.0's own scripts, in the ECO's folder,
+# with the ECO's hold swaps (eco/eco1_hold.tcl) after the FF check and the FF check again after them
 $(ECO_FLOW)/eco.inputs: $(ECO_FLOW)/7_routed.odb $(SDC_FILES) flow/eco.tcl flow/eco_swap.tcl flow/eco_check.tcl \
-  flow/settings_eco.tcl $(FLOW_SETTINGS) $(LATE_SETTINGS)
+  eco/eco1_hold.tcl flow/settings_eco.tcl $(FLOW_SETTINGS) $(LATE_SETTINGS)
 $(ECO_FLOW)/finish.inputs: $(ECO_FLOW)/7_1_eco.odb $(SDC_FILES) flow/finish.tcl $(FLOW_SETTINGS) $(LATE_SETTINGS)
 $(ECO_FLOW)/gds.inputs: $(ECO_FLOW)/final.def $(KIT_VIEWS) $(GDS_CELLS)
 
@@ -105,6 +102,8 @@ $(ECO_FLOW)/7_1_eco.odb: $(ECO_FLOW)/eco.inputs
 	  -log $(ECO_LOGS)/eco.log flow/eco.tcl
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_LOGS)/eco_swap.log flow/eco_swap.tcl
 	$(ECO_ENV) ECO_CHECK_CORNER=FF $(OPENROAD) -log $(ECO_LOGS)/eco_check_FF.log flow/eco_check.tcl
+	$(ECO_ENV) $(OPENROAD) -log $(ECO_LOGS)/eco1_hold.log eco/eco1_hold.tcl
+	$(ECO_ENV) ECO_CHECK_CORNER=FF $(OPENROAD) -log $(ECO_LOGS)/eco_check_FF_2.log flow/eco_check.tcl
 	$(ECO_ENV) ECO_CHECK_CORNER=SS $(OPENROAD) -log $(ECO_LOGS)/eco_check_SS.log flow/eco_check.tcl
 
 $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/final.spef &: $(ECO_FLOW)/finish.inputs

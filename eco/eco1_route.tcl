@@ -4,17 +4,37 @@ source [file join [file dirname [info script]] .. flow load.tcl]
 source [file join [file dirname [info script]] .. flow settings_late.tcl]
 source [file join [file dirname [info script]] eco1_settings.tcl]
 stage_start eco1_route
-open_stage $build_dir/7_0_patched.odb SS
+
+# A round starts from the patched database, or a repair round from the layout that the
+# rounds before it spliced together
+# A repair round reroutes only the nets at and beside the violations left, every other net
+# keeping the wires that release 1.0 or an earlier round gave it, so that the route's other
+# spots stay as they were.
+set round [expr {[info exists ::env(ECO_ROUTE_ROUND)] ? $::env(ECO_ROUTE_ROUND) : 1}]
+set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : $route_end_iteration}]
+set repair_from [expr {[info exists ::env(ECO_REPAIR_FROM)] ? $::env(ECO_REPAIR_FROM) : ""}]
+if {$repair_from eq ""} {
+  open_stage $build_dir/7_0_patched.odb SS
+} else {
+  if {![file exists $repair_from]} {
+    error "flow: missing layout $repair_from"
+  }
+  read_kit
+  read_def $repair_from
+}
 set block [ord::get_db_block]
 
 # Read the nets that the patch touched, and the held nets that earlier rounds released
-# A round routes both; every other net keeps release 1.0's wires.
-set round [expr {[info exists ::env(ECO_ROUTE_ROUND)] ? $::env(ECO_ROUTE_ROUND) : 1}]
-set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : $route_end_iteration}]
+# A round routes both; every other net keeps release 1.0's wires. A repair round reads its
+# own list.
 set touched [dict create]
-set lists [list $report_dir/eco1_touched_nets.txt]
-if {$round > 1} {
-  lappend lists $report_dir/eco1_released_nets.txt
+if {$repair_from ne ""} {
+  set lists [list $report_dir/eco1_repair_nets.txt]
+} else {
+  set lists [list $report_dir/eco1_touched_nets.txt]
+  if {$round > 1} {
+    lappend lists $report_dir/eco1_released_nets.txt
+  }
 }
 foreach path $lists {
   set handle [open $path]
@@ -28,8 +48,8 @@ foreach path $lists {
 if {![dict size $touched]} {
   error "flow: no touched nets listed"
 }
-puts "flow: route round $round of [dict size $touched] nets, at most $iterations passes"
-set handle [open $report_dir/eco1_routed_nets.txt w]
+puts "flow: route round $round of [dict size $touched] nets, at most $iterations passes[expr {$repair_from ne {} ? ", repairing $repair_from" : ""}]"
+set handle [open $report_dir/eco1_round_nets.txt w]
 puts $handle [join [lsort [dict keys $touched]] \n]
 close $handle
 
@@ -38,7 +58,9 @@ close $handle
 # wires; those that had guides keep them, and the global router routes the nets without
 # guides (the patch's new nets and the nets whose pins it rewired) among the others' guides.
 # The incremental global route (-start_incremental, -end_incremental) changed no guide here,
-# and the detailed router left every net without a guide unrouted, silently.
+# and the detailed router left every net without a guide unrouted, silently. A layout read
+# from DEF has no guides; in a repair round the global router routed only the listed nets,
+# whose wires are removed here, and left the others, which keep their wires.
 dict for {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -157,7 +179,7 @@ write_def $build_dir/eco1_routed.def
 
 # Count the route
 set handle [open $report_dir/eco1_route.rpt w]
-foreach {key value} [list round $round nets_routed [dict size $touched] wires_removed $destroyed nets_without_guides $marked nets_held $held \
+foreach {key value} [list round $round repair [expr {$repair_from ne ""}] nets_routed [dict size $touched] wires_removed $destroyed nets_without_guides $marked nets_held $held \
   held_shapes $shapes unrouted_nets $unrouted routing_violations $violations] {
   puts $handle "$key $value"
 }

@@ -6,6 +6,12 @@ wires. The nets that the next round routes again are the held nets that the viol
 and the held nets with a wire on the violation's layer within a margin of it, so that the
 router may move them too. Clock nets stay held, so that the clock tree keeps release 1.0's wires. The
 list only grows from round to round. Names are the database's, escapes and all.
+
+A repair round (--repair) reads the layout that the rounds so far spliced together, in which
+every net is regular, and lists afresh every net that the violations name or that has a wire
+beside them, routed by an earlier round or held, clock nets apart. Nets given with --also (the
+held nets that lie on the new cells, from eco/conflict_nets.py) are listed too, clock nets among
+them, since a wire that crosses a cell must move whatever it carries.
 """
 
 import argparse
@@ -72,15 +78,22 @@ def main():
     parser.add_argument("routed", help="nets that the round routed")
     parser.add_argument("out", help="held nets to reroute next round, with the earlier rounds' ones")
     parser.add_argument("--margin", type=float, default=0.2, help="um round a violation")
+    parser.add_argument("--repair", action="store_true",
+                        help="list routed and held nets alike, afresh, for a repair round")
+    parser.add_argument("--also", help="nets to list as well (those that eco/conflict_nets.py found)")
     args = parser.parse_args()
 
     markers = read_markers(args.drc)
-    routed = set(open(args.routed).read().split())
+    also = set(open(args.also).read().split()) if args.also else set()
+    if not markers and not also:
+        raise SystemExit("release_nets: no violations in %s and no other nets, so nothing to release" % args.drc)
+    routed = set() if args.repair else set(open(args.routed).read().split())
     released = set()
-    try:
-        released = set(open(args.out).read().split())
-    except FileNotFoundError:
-        pass
+    if not args.repair:
+        try:
+            released = set(open(args.out).read().split())
+        except FileNotFoundError:
+            pass
     # Supply nets are special nets, never released
     named = {net for nets, _, _ in markers for net in nets if net not in routed}
     near = set()
@@ -99,12 +112,12 @@ def main():
     before = len(released)
     kept_clocks = named & clocks
     named = (named - clocks) & regular
-    released |= named | near
+    released |= named | near | also
     with open(args.out, "w") as out:
         out.write("\n".join(sorted(released)) + "\n")
     print("release_nets: %d violations, %d held nets named by them (%d clock nets among them stay held), %d more "
-          "within %.1f um; %d released in all (%d before)"
-          % (len(markers), len(named), len(kept_clocks), len(near), args.margin, len(released), before))
+          "within %.1f um, %d listed besides; %d released in all (%d before)"
+          % (len(markers), len(named), len(kept_clocks), len(near), args.margin, len(also), len(released), before))
     return 0
 
 
