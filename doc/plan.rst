@@ -605,12 +605,26 @@ second round routes those with the touched nets, from the patched database,
 to the end. A second round from the patched database with more nets released
 only moved the violations elsewhere (round 3 of run ``eco1_02_proved_patch``:
 9 violations at two spots became 10 at five others), so where the second
-round leaves violations, repair rounds follow instead: each splices the
-layout so far, lists afresh every net, routed or held, that a violation
-names or that has a wire on its layer within 1.0 um of it (clock nets apart), and reads
-the spliced layout to reroute only those, every other net held with the
-wires that release 1.0 or an earlier round gave it (at most six rounds in
-all; a violation left after the last fails the stage). In a layout read from
+round leaves violations, repair rounds follow instead (``eco/route_rounds.sh``):
+each splices the layout so far and checks it twice. ``eco/conflict_nets.py``
+lists the nets that no round has routed whose release 1.0 wires lie on an
+M1, V1 or M2 shape of a new cell (the new scan flops have M2 pins and
+obstructions, and a held wire that crosses one is neither moved nor
+reported by the router); ``eco/eco1_check_route.tcl`` runs the router's
+checker on the spliced layout with every net regular, with two global-cell
+grids, keeping the markers that both find, since a round checks its new
+wires against the held nets' special shapes with fewer rules (corner
+spacing and end-of-line rules) than the checker applies between regular
+wires. A repair round then lists afresh every net, routed or held, that a
+route violation names or that has a wire on its layer within 1.0 um of one
+(clock nets apart), the conflict nets, and the nets that the checker's
+markers name, and reads the spliced layout to reroute only those, every
+other net held with the wires that release 1.0 or an earlier round gave it.
+The rounds end when all three lists are empty (at most six rounds in all;
+anything left after the last fails the stage). Holding the other nets as
+regular nets instead, so that the router would apply its full rules to
+them, stopped the router on pin access of untouched flip-flops (DRT-1231;
+run ``eco1_03_route_checker``). In a layout read from
 DEF no net has a guide; the global router then routed only the listed nets,
 whose wires the round had removed, and left the others on their wires.
 The last round's nets are then spliced into the layout that keeps every

@@ -41,3 +41,8 @@ eco1_02_proved_patch (route round 1),ECO route round 1 of 1597 nets with the oth
 eco1_02_proved_patch (route round 2),ECO route round 2 of 2340 nets with 743 held nets released (64 passes),n/a,n/a,n/a,n/a,9,n/a
 eco1_02_proved_patch (round 2 swaps; trial),release 1.0's ECO extraction and swaps on round 2's merged layout (scratch; hold at FF alone),18.2,0.0,-0.3,n/a,9,n/a
 eco1_02_proved_patch (route round 3),ECO route round 3 of 2354 nets with 757 held nets released (64 passes),n/a,n/a,n/a,n/a,10,n/a
+eco1_03_route_checker (route round 3),ECO repair round of 149 nets from round 2's spliced layout (9 violations' nets and neighbours within 1.0 um; 29 nets on new cells),n/a,n/a,n/a,n/a,0,n/a
+eco1_03_route_checker (trial layout checks),sign-off lvs/routing/drc of the layout after a repair round without the two new checks (scratch; routing markers in the drc column),n/a,n/a,n/a,n/a,345,n/a
+eco1_03_route_checker (checker after round 3),router's checker on the spliced layout (two grids),n/a,n/a,n/a,n/a,319,n/a
+eco1_03_route_checker (route round 4),ECO repair round of 349 nets named by the checker's markers; checker markers after it in the drc column,n/a,n/a,n/a,n/a,162,n/a
+eco1_03_route_checker (hold step; trial),release 1.0's swaps then eco/eco1_hold.tcl on the trial layout (scratch; hold at FF alone),18.0,0.0,1.5,n/a,n/a,n/a

@@ -46,21 +46,27 @@ levels, faults, record`, with `runs/signoff.csv` unchanged by `--record`.
 (Force Unit Access and Limited Retry in dword 12 of the drive commands;
 `doc/interface.rst`, Registers and Drive commands; plan, First functional
 ECO). The RTL, bench and model changes are patches in `eco/`, which pass the
-bench on the patched copy. The gate-level patch is now proved by SAT choice
-by choice, and on the patched, unrouted database sign-off's `equiv`, `rtl`,
+bench on the patched copy. The gate-level patch is proved by SAT choice by
+choice, and on the patched, unrouted database sign-off's `equiv`, `rtl`,
 `frozen`, `structure` and `crossings` pass. The route of the touched nets
-runs in rounds that release the held nets beside the violations; the
-second round left 9 violations at two spots and the third, the last, 10 at
-five others (`runs/eco1_02_proved_patch.rst`). The
+runs in rounds; repair rounds from the spliced layout ended the route's own
+violations, but sign-off's trace and the router's checker on that layout
+found shorts on the new flops and corner-spacing and end-of-line markers
+between rerouted and held nets, which a round's own check against held
+nets does not see. The rounds now check the spliced layout for both and
+repair what they find: checker markers 319 after round 3 and 162 after
+round 4 (`runs/eco1_03_route_checker.rst`; round 5 had not ended at this
+commit). The
 layout checks, timing, hand-off views and own checks of the ECO were not run
 on a clean route. Release 1.0 stays buildable and signed off, unchanged.
 
 ## Release 1.1: the CONTROL register ECO
 
 Bench figures are from `runs/eco1_01_control_register.rst` (patches of
-`1fed0a6`, unchanged since); patch, logic and route figures from
-`runs/eco1_02_proved_patch.rst` (commits `8e30e7d` to this one), on release
-1.0's build folder.
+`1fed0a6`, unchanged since); patch and logic figures from
+`runs/eco1_02_proved_patch.rst` (commits `8e30e7d` to `90c821e`); route
+figures from `runs/eco1_03_route_checker.rst` (commits `90c821e` to this
+one), on release 1.0's build folder.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
@@ -75,9 +81,9 @@ Bench figures are from `runs/eco1_01_control_register.rst` (patches of
 | Patched netlist against the patched RTL | equal | equal: 16,661 next states | sign-off `rtl` on the unrouted patched database |
 | `cells_moved` | 0 | 0 | sign-off `frozen` on the unrouted patched database |
 | `cells_added` | at most 1,040 | 520 before the route and refill | sign-off `frozen` on the unrouted patched database |
-| `nets_rerouted` | at most 3,194 | not measured (no clean route); the second round routed 2,340 nets | route stage |
-| Route of the touched nets | no violation | **not met**: 9 violations after round 2 (two spots), 10 after round 3 (five other spots), M2 spacing between touched and held nets | route stage |
-| Layout checks, timing, IR, DRC, LVS, own checks | release 1.0's targets | not run (no clean route) | |
+| `nets_rerouted` | at most 3,194 | not measured (no clean route); rounds 1 to 4 routed 2,628 nets in all | route stage |
+| Route of the touched nets | no violation, no marker of the router's checker | **not met**: after round 4, 6 route violations, 0 nets on new cells, 162 checker markers (319 after round 3), corner spacing and end-of-line rules between rerouted and held nets | route stages, `eco/eco1_check_route.tcl` |
+| Layout checks, timing, IR, DRC, LVS, own checks | release 1.0's targets | not run (no clean route). A trial sign-off run of the layout after round 3 without the two new checks failed `lvs` (15 shorts), `routing` and `drc`, and passed `frozen` | scratch trial, `runs/eco1_03_route_checker.rst` |
 
 ## Release 1.0: targets and results
 
@@ -234,16 +240,30 @@ Open and weaknesses:
   die, and the own check `abstract` fails on the old abstract and passes on
   the new one; a rebuild of release 1.0 at this commit writes the corrected
   abstract.
-- The ECO level (release 1.1) is open: its route has not ended clean (9
-  violations after the second round, 10 after the third and last), and the layout checks, hand-off views,
-  own checks and release of the ECO were not run
-  (`runs/eco1_02_proved_patch.rst`, and `signoff/pending` for each check).
-  `make signoff` and `make release` build and judge both levels, so both end
-  with a failure until the ECO is closed; `make signoff-xcopy_engine` and
-  `make release-xcopy_engine` judge release 1.0 alone. The ECO's stages after
-  the patch stage were run by hand with make's commands in this session (the
-  route rounds after a fix of the release script), so one `make` of the ECO
-  from its start has not been shown.
+- The ECO level (release 1.1) is open: its route has not ended clean. The
+  repair rounds ended the route's own violations (0 after round 3), and the
+  two checks added to the rounds found 29 nets of release 1.0 on new flops
+  (rerouted, 0 left) and 319 markers of the router's checker, which the
+  rounds bring down by about half a round (162 after round 4; round 5 had
+  not ended at this commit; `runs/eco1_03_route_checker.rst`). A round checks its new wires against
+  the held nets' special shapes with fewer rules than the checker applies
+  between regular wires; holding them as regular nets instead stopped the
+  router on pin access (pins connected) or gave some 588,000 violations in
+  its first pass (pins disconnected). Next: repair rounds capped at a few
+  passes, many more of them, with the nets rerouted counted against the
+  goal each round. The layout checks, hand-off views, own checks and
+  release of the ECO were not run (`signoff/pending` for each check). `make
+  signoff` and `make release` build and judge both levels, so both end with
+  a failure until the ECO is closed; `make signoff-xcopy_engine` and `make
+  release-xcopy_engine` judge release 1.0 alone. One `make` of the route
+  from its start ran rounds 1 and 2 (equal to `eco1_02`'s) with the rounds'
+  commands then in the recipe, since moved into `eco/route_rounds.sh`, whose
+  own path for round 1 has not run; rounds 3 and 4 ran from make resumed
+  after rounds 2 and 3, and round 5 by hand with the script's commands.
+- The hold step after the threshold swaps (`eco/eco1_hold.tcl`) was run only
+  on a trial layout that is not clean: one swap (`window_low[128]`, LVT to
+  RVT) took hold at FF from -0.3 to +1.5 ps with setup at SS unchanged at
+  +18.0 ps.
 - The ECO's new cells still crowd the register block's read path (69 in one
   10 um square); the spread by a share of each bin's area moved few of them.
   A cap by count per bin (2 in 4 um) took that square to 47 in a trial, not
