@@ -322,7 +322,7 @@ for the rest.
 | `make signoff` | Both levels: release 1.0 through GDS, its hand-off views, own checks and `signoff run signoff/xcopy_engine.toml --record`, beside the ECO's build; then the ECO's own checks and `signoff run signoff/xcopy_engine_eco1.toml --record` (`make signoff-xcopy_engine` for release 1.0 alone) |
 | `make release` | The same builds and own checks, then `signoff run --release` for each level, where nothing may be open (`make release-xcopy_engine` for release 1.0 alone) |
 | `make eco1-src`, `make eco1-synth`, `make eco1-patch` | The patched copy under `build/eco1/src`, its synthesis by the frozen script, and the gate-level patch written again from the two netlists |
-| `make eco1`, `make eco1-handoff`, `make eco1-own-checks` | The ECO's layout in `build/eco1/flow` (patch and repair, route, then release 1.0's extraction, swap and final view scripts), its hand-off views and own checks (release 1.0's, and `patch`) |
+| `make eco1`, `make eco1-handoff`, `make eco1-own-checks` | The ECO's layout in `build/eco1/flow` (patch and repair, route rounds with their two checks of the spliced layout, then release 1.0's extraction, swap and final view scripts with the ECO's hold step), its hand-off views and own checks (release 1.0's). `ECO_ROUTE_RESUME=N` goes on from route round N's outputs in place |
 | `make eco1-bench` | `signoff run signoff/xcopy_engine_eco1.toml --only lock,design,bench,coverage,mutants` on the patched copy |
 | `make ci-flow` | The flow through global placement and `scripts/check_floorplan.py` |
 | `make early` | `signoff run --early` on the globally placed database |
