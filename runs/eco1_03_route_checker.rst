@@ -115,7 +115,12 @@ Rounds 3 to 5 (make, resumed after round 2)
 -------------------------------------------
 
 ``make build/eco1/flow/7_routed.odb ROUTE_THREADS=12 ECO_ROUTE_RESUME=2``, then
-``ECO_ROUTE_RESUME=3`` once the checker was added:
+``ECO_ROUTE_RESUME=3`` once the checker was added. That make was stopped by
+its process group's id in round 5's first minutes, to run the trial below on
+its cores; round 5 then ran again by hand with the script's commands (the
+same command line), beside CI at low priority, and was stopped by its
+process group's id in its 49th pass, since it would not have ended within
+this session's time:
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +155,7 @@ Rounds 3 to 5 (make, resumed after round 2)
      - 2,454 s
    * - 5 (repair)
      - 305 (171 at and beside the 6 violations, 157 named by markers)
-     - not ended at this commit (25 after pass 32)
+     - not ended: stopped in pass 49 (35 violations after pass 48; passes 17 to 48 held between 20 and 165)
      - n/a
      - n/a
      - n/a

@@ -55,8 +55,8 @@ found shorts on the new flops and corner-spacing and end-of-line markers
 between rerouted and held nets, which a round's own check against held
 nets does not see. The rounds now check the spliced layout for both and
 repair what they find: checker markers 319 after round 3 and 162 after
-round 4 (`runs/eco1_03_route_checker.rst`; round 5 had not ended at this
-commit). The
+round 4 (`runs/eco1_03_route_checker.rst`; round 5 was stopped in its 49th
+pass with 35 violations). The
 layout checks, timing, hand-off views and own checks of the ECO were not run
 on a clean route. Release 1.0 stays buildable and signed off, unchanged.
 
@@ -244,8 +244,8 @@ Open and weaknesses:
   repair rounds ended the route's own violations (0 after round 3), and the
   two checks added to the rounds found 29 nets of release 1.0 on new flops
   (rerouted, 0 left) and 319 markers of the router's checker, which the
-  rounds bring down by about half a round (162 after round 4; round 5 had
-  not ended at this commit; `runs/eco1_03_route_checker.rst`). A round checks its new wires against
+  rounds bring down by about half a round (162 after round 4; round 5 was
+  stopped in its 49th pass with 35 violations; `runs/eco1_03_route_checker.rst`). A round checks its new wires against
   the held nets' special shapes with fewer rules than the checker applies
   between regular wires; holding them as regular nets instead stopped the
   router on pin access (pins connected) or gave some 588,000 violations in
@@ -259,7 +259,8 @@ Open and weaknesses:
   from its start ran rounds 1 and 2 (equal to `eco1_02`'s) with the rounds'
   commands then in the recipe, since moved into `eco/route_rounds.sh`, whose
   own path for round 1 has not run; rounds 3 and 4 ran from make resumed
-  after rounds 2 and 3, and round 5 by hand with the script's commands.
+  after rounds 2 and 3, and round 5 by hand with the script's commands, stopped in its 49th
+  pass, as it would not have ended within the session.
 - The hold step after the threshold swaps (`eco/eco1_hold.tcl`) was run only
   on a trial layout that is not clean: one swap (`window_low[128]`, LVT to
   RVT) took hold at FF from -0.3 to +1.5 ps with setup at SS unchanged at
