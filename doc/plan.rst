@@ -587,46 +587,52 @@ of the register block's read multiplexer all want the same few square
 microns, so each 4 um square bin takes new cells up to 12 % of its area, and a
 gap that would fill its bin beyond that costs distance in proportion.
 
-The route stage (``eco/eco1_route.tcl``) removes the touched nets' wires and
-routes globally the nets without a guide (the patch's new nets, and nets
-whose pins it moved), among the guides that release 1.0's database keeps for
-every net; the incremental global route changed no guide, and the detailed
-router silently leaves a net without a guide unrouted, so the stage fails on
-a routed net left without wires. It then holds every other routed net as special shapes, which the
-detailed router keeps clear of and never moves, and routes the touched nets
-in detail. In that session the held nets' cell pins are disconnected, since
-the router crashed writing access points back for the pins of special nets;
-an unconnected pin is an obstacle to the router just the same, and the layout
-that keeps every connection is the DEF written before the nets were held.
-The first round stops after 8 passes. Where violations are left,
-``eco/release_nets.py`` releases the held nets that they name and the held
-nets with a wire on the violation's layer within 0.2 um of it, and the
-second round routes those with the touched nets, from the patched database,
-to the end. A second round from the patched database with more nets released
-only moved the violations elsewhere (round 3 of run ``eco1_02_proved_patch``:
-9 violations at two spots became 10 at five others), so where the second
-round leaves violations, repair rounds follow instead (``eco/route_rounds.sh``):
-each splices the layout so far and checks it twice. ``eco/conflict_nets.py``
-lists the nets that no round has routed whose release 1.0 wires lie on an
-M1, V1 or M2 shape of a new cell (the new scan flops have M2 pins and
-obstructions, and a held wire that crosses one is neither moved nor
-reported by the router); ``eco/eco1_check_route.tcl`` runs the router's
-checker on the spliced layout with every net regular, with two global-cell
-grids, keeping the markers that both find, since a round checks its new
-wires against the held nets' special shapes with fewer rules (corner
-spacing and end-of-line rules) than the checker applies between regular
-wires. A repair round then lists afresh every net, routed or held, that a
-route violation names or that has a wire on its layer within 1.0 um of one
-(clock nets apart), the conflict nets, and the nets that the checker's
-markers name, and reads the spliced layout to reroute only those, every
-other net held with the wires that release 1.0 or an earlier round gave it.
-The rounds end when all three lists are empty (at most six rounds in all;
-anything left after the last fails the stage). Holding the other nets as
-regular nets instead, so that the router would apply its full rules to
-them, stopped the router on pin access of untouched flip-flops (DRT-1231;
-run ``eco1_03_route_checker``). In a layout read from
-DEF no net has a guide; the global router then routed only the listed nets,
-whose wires the round had removed, and left the others on their wires.
+The route runs in rounds (``eco/route_rounds.sh``), each a session of
+``eco/eco1_route.tcl`` that reads its layout from DEF: the first the patched
+database written as DEF (``eco/eco1_def.tcl``), each later one the layout
+that the rounds before it spliced together. In the layout that a round reads,
+every regular net's wiring is FIXED (``eco/hold_def.py``). The detailed router
+never routes or rips up a FIXED net, and in its passes that would rip up
+every net of a window it then takes up only nets without wires. After a
+round held so, the router's checker found no marker between its new wires
+and the FIXED ones (run ``eco1_04_fixed_hold``), where holding the same nets
+as special shapes had left about one marker for every two nets rerouted, of
+corner-spacing and end-of-line rules that the round's own check against
+special shapes let through (run ``eco1_03_route_checker``). A round removes the wires of the nets on its
+list, routes them globally (a layout read from DEF has no guides, and the
+global router routes only the nets without wires) and in detail; the stage
+fails on a listed net left without wires, since the detailed router silently
+leaves a net without a guide unrouted. In that session the held nets' cell
+pins are disconnected, so that the router computes no access to them: with
+them connected it stopped on pins of held flip-flops beside new cells that
+it found no access to (DRT-1231), although release 1.0's wires reach them.
+The layout that keeps every connection is the DEF written before the pins
+were disconnected, and the round's nets are spliced into it with ROUTED
+wiring back (``eco/splice_def.py``, ``eco/hold_def.py``).
+
+The first round routes the nets that the patch touched and the nets whose
+release 1.0 wires lie on an M1, V1 or M2 shape of a new cell
+(``eco/conflict_nets.py``; the new scan flops have M2 pins and obstructions
+where fill had been, and the router reports nothing between two fixed
+objects), and stops after 8 passes. Where the new cells crowd, the touched
+nets find no room without moving held ones: run to the end, the first round
+went from 10,309 violations to 574 in about ten passes, some 30 a pass (run
+``eco1_04_fixed_hold``). So ``eco/release_nets.py`` releases the held nets
+that the first round's violations name and the held nets with a wire on the
+violation's layer within 0.2 um of it, and the second round routes those
+with the first round's nets, from the patched layout, to the end. Each
+later spliced layout is then judged three ways: the violations that
+the round's router left, the nets of release 1.0 on new cells, and the
+markers of the router's checker on the whole spliced layout with every net
+regular (``eco/eco1_check_route.tcl``), run with two global-cell grids,
+keeping the markers that both find, since the checker also reports false
+markers at its tiles' edges. While any is left, a repair round lists afresh
+every net, routed or held, that a route violation names or that has a wire
+on its layer within 1.0 um of one (clock nets apart), the nets on new cells,
+and the nets that the checker's markers name, and reroutes only those from
+the spliced layout, every other net held with the wires that release 1.0 or
+an earlier round gave it. The rounds end when all three are empty (at most
+six rounds in all; anything left after the last fails the stage).
 The last round's nets are then spliced into the layout that keeps every
 other net's wires (``eco/splice_def.py``), and the merge stage
 (``eco/eco1_merge.tcl``) refills the gaps and saves the routed database
@@ -652,8 +658,8 @@ first pass left 6,954 and pass 16 169, but the route had not ended after 26
 passes (run ``eco1_01_control_register``). Its violations gathered where the
 new cells crowded (120 in a 10 by 20 um area), nearly all between a touched
 net and a held one on M2, and the session crashed as it wrote the route back
-(run ``eco1_02_proved_patch``), which led to the spread, the rounds and the
-disconnected pins above.
+(run ``eco1_02_proved_patch``), which led to the spread and the rounds; the
+special shapes then gave way to FIXED wiring (run ``eco1_04_fixed_hold``).
 
 Targets
 ~~~~~~~

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """List the nets whose release 1.0 wires lie on the shapes of the ECO's new or changed cells.
 
-A round of the ECO route holds every net that it does not route as special shapes, and the
+A round of the ECO route holds every net that it does not route by its FIXED wires, and the
 detailed router reports nothing between two fixed objects: a held wire of release 1.0 that
 crosses a pin or obstruction of a cell that the patch placed where fill had been is neither
 moved nor reported. Such a wire is a short or a spacing violation in the layout (the first

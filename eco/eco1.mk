@@ -67,8 +67,8 @@ $(ECO_FLOW)/eco1_route.inputs: $(ECO_FLOW)/7_0_patched.odb eco/eco1_route.tcl ec
 $(ECO_FLOW)/7_0_patched.odb: $(ECO_FLOW)/eco1_stage.inputs
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_LOGS)/eco1_stage.log eco/eco1_stage.tcl
 
-# The touched nets are routed in rounds with every other net held as special shapes, then
-# spliced into the layout that keeps the other nets' wires as they were (eco/route_rounds.sh
+# The touched nets are routed in rounds with every other net held by its wires, marked FIXED,
+# then spliced into the layout that keeps the other nets' wires as they were (eco/route_rounds.sh
 # says how the rounds go). ECO_ROUTE_RESUME=N goes on from round N's outputs in place.
 ECO_ROUTE_ROUNDS ?= 6
 ECO_FIRST_ROUND_PASSES ?= 8
@@ -79,7 +79,7 @@ ECO_ROUTE_RESUME ?= 0
 ECO_ROUTE = $(ECO_ENV) FLOW_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS)
 ECO_LEFS = $(KIT_DIR)/asap7_tech_7m.lef $(addprefix $(PLATFORM_DIR)/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef)
 $(ECO_FLOW)/7_routed.odb: $(ECO_FLOW)/eco1_route.inputs eco/route_rounds.sh eco/release_nets.py eco/splice_def.py \
-  eco/conflict_nets.py eco/eco1_check_route.tcl eco/eco1_merge.tcl $(FLOW_BUILD)/final.def
+  eco/hold_def.py eco/eco1_def.tcl eco/conflict_nets.py eco/eco1_check_route.tcl eco/eco1_merge.tcl $(FLOW_BUILD)/final.def
 	ECO_FLOW=$(ECO_FLOW) ECO_LOGS=$(ECO_LOGS) ECO_ROUTE="$(ECO_ROUTE)" FLOW_PYTHON=$(FLOW_PYTHON) \
 	  ECO_START_DEF=$(FLOW_BUILD)/final.def ECO_LEFS="$(ECO_LEFS)" ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
 	  ECO_FIRST_ROUND_PASSES=$(ECO_FIRST_ROUND_PASSES) ECO_REPAIR_MARGIN=$(ECO_REPAIR_MARGIN) \

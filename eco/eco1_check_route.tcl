@@ -1,7 +1,8 @@
 # The router's own checker on the spliced layout of the CONTROL register ECO
 
-# A route round holds every net that it does not route as special shapes, and the detailed
-# router checks its new wires against those shapes with fewer rules than against regular wires:
+# A route round holds every net that it does not route, and the detailed router reports
+# nothing between two fixed objects. When the rounds held those nets as special shapes, the
+# router also checked its new wires against them with fewer rules than against regular wires:
 # the first spliced layout passed the round's own check and then had 345 markers in sign-off's
 # run of the checker (corner spacing, end-of-line keep-out and spacing, shorts on new cells),
 # each between a routed net and a held one or a new cell. So the spliced layout, in which every

@@ -5,62 +5,45 @@ source [file join [file dirname [info script]] .. flow settings_late.tcl]
 source [file join [file dirname [info script]] eco1_settings.tcl]
 stage_start eco1_route
 
-# A round starts from the patched database, or a repair round from the layout that the
-# rounds before it spliced together
-# A repair round reroutes only the nets at and beside the violations left, every other net
-# keeping the wires that release 1.0 or an earlier round gave it, so that the route's other
-# spots stay as they were.
+# Each round reads a layout as DEF: the first the patched database's, each later one the layout
+# that the rounds before it spliced together. Every regular net's wiring in it is FIXED
+# (eco/hold_def.py): the detailed router never rips up a FIXED net, and checks its new wires
+# against FIXED wires by the same rules as between any two regular nets. A round routes only the
+# nets of its list, every other net keeping the wires that release 1.0 or an earlier round gave
+# it, so that the route's other spots stay as they were.
 set round [expr {[info exists ::env(ECO_ROUTE_ROUND)] ? $::env(ECO_ROUTE_ROUND) : 1}]
 set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : $route_end_iteration}]
-set repair_from [expr {[info exists ::env(ECO_REPAIR_FROM)] ? $::env(ECO_REPAIR_FROM) : ""}]
-if {$repair_from eq ""} {
-  open_stage $build_dir/7_0_patched.odb SS
-} else {
-  if {![file exists $repair_from]} {
-    error "flow: missing layout $repair_from"
-  }
-  read_kit
-  read_def $repair_from
+set layout [expr {[info exists ::env(ECO_ROUTE_FROM)] ? $::env(ECO_ROUTE_FROM) : ""}]
+if {$layout eq "" || ![file exists $layout]} {
+  error "flow: missing layout '$layout' (ECO_ROUTE_FROM)"
 }
+read_kit
+read_def $layout
 set block [ord::get_db_block]
 
-# Read the nets that the patch touched, and the held nets that earlier rounds released
-# A round routes both; every other net keeps release 1.0's wires. A repair round reads its
-# own list.
+# Read the round's list of nets
+# The first round's list is the nets that the patch touched and the nets whose release 1.0
+# wires lie on a new cell; a later round's is the nets at and beside what the rounds before it
+# left (eco/route_rounds.sh).
 set touched [dict create]
-if {$repair_from ne ""} {
-  set lists [list $report_dir/eco1_repair_nets.txt]
-} else {
-  set lists [list $report_dir/eco1_touched_nets.txt]
-  if {$round > 1} {
-    lappend lists $report_dir/eco1_released_nets.txt
+set handle [open $report_dir/eco1_repair_nets.txt]
+foreach name [split [string trim [read $handle]] \n] {
+  if {$name ne ""} {
+    dict set touched $name 1
   }
 }
-foreach path $lists {
-  set handle [open $path]
-  foreach name [split [string trim [read $handle]] \n] {
-    if {$name ne ""} {
-      dict set touched $name 1
-    }
-  }
-  close $handle
-}
+close $handle
 if {![dict size $touched]} {
-  error "flow: no touched nets listed"
+  error "flow: no nets listed for the round"
 }
-puts "flow: route round $round of [dict size $touched] nets, at most $iterations passes[expr {$repair_from ne {} ? ", repairing $repair_from" : ""}]"
+puts "flow: route round $round of [dict size $touched] nets, at most $iterations passes, from $layout"
 set handle [open $report_dir/eco1_round_nets.txt w]
 puts $handle [join [lsort [dict keys $touched]] \n]
 close $handle
 
-# Route the touched nets globally among the routes of all the others
-# Release 1.0's database keeps every net's global routing guides. The touched nets lose their
-# wires; those that had guides keep them, and the global router routes the nets without
-# guides (the patch's new nets and the nets whose pins it rewired) among the others' guides.
-# The incremental global route (-start_incremental, -end_incremental) changed no guide here,
-# and the detailed router left every net without a guide unrouted, silently. A layout read
-# from DEF has no guides; in a repair round the global router routed only the listed nets,
-# whose wires are removed here, and left the others, which keep their wires.
+# Route the listed nets globally among the wires of all the others
+# A layout read from DEF has no global routing guides. The listed nets lose their wires here,
+# and the global router routes them, and only them, among the others' wires.
 dict for {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -96,61 +79,26 @@ puts "flow: [dict size $touched] nets touched: $destroyed lost their wires, $mar
 # Write the layout with every other net's wires
 write_def $build_dir/eco1_held.def
 
-# Hold every other routed net as special shapes
-# The router reworks nets whose wires it finds in its way, and on release 1.0's routed database
-# it took up untouched nets until it stopped on pins without access (DRT-1231); a special net's
-# shapes are obstacles that it keeps clear of and never moves. The held nets' cell pins are
-# disconnected in this session, since the router crashed writing access points back for the
-# pins of special nets (odb::dbITerm::setAccessPoint); an unconnected pin is an obstacle just
-# the same. Their ports stay connected: without a net the router's reader crashed on them. The layout that keeps every connection is the DEF written above, into which the
-# routed nets are spliced.
+# Hold every other routed net by its FIXED wires
+# The held nets' cell pins are disconnected in this session, so that the router computes no
+# access to them: with the pins connected it stopped on pins of held nets next to new cells
+# that it found no access to (DRT-1231), although release 1.0's wires reach them. A FIXED net
+# without pins is never routed or ripped up, and its wires still count in every check of the
+# router's new wires. Their ports stay connected: without a net the router's reader crashed on
+# them. The layout that keeps every connection is the DEF written above, into which the routed
+# nets are spliced.
 set held 0
-set shapes 0
-set iterator [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
-  if {[dict exists $touched [$net getName]] || [$net getSigType] ni {SIGNAL CLOCK}} {
+  if {[dict exists $touched [$net getName]] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  set special [odb::dbSWire_create $net ROUTED]
-  $iterator begin $wire
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lassign [$shape getViaXY] x y
-        odb::dbSBox_create $special $via $x $y NONE
-      } else {
-        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      }
-      incr shapes
-    }
-  }
-  odb::dbWire_destroy $wire
-  $net setSpecial
   foreach iterm [$net getITerms] {
     $iterm disconnect
   }
+  $net clearGuides
   incr held
 }
-
-# Clear the guides of the held nets, since the detailed router reads them too and finds them
-# connected to nothing (DRT-0218)
-foreach net [$block getNets] {
-  if {[$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
-    $net clearGuides
-  }
-}
-puts "flow: held $held nets as $shapes special shapes"
+puts "flow: held $held nets by their FIXED wires, cell pins disconnected"
 
 # Route the touched nets in detail along their global routes
 detailed_route -output_drc $report_dir/eco1_drc.rpt -droute_end_iter $iterations -verbose 1
@@ -179,8 +127,8 @@ write_def $build_dir/eco1_routed.def
 
 # Count the route
 set handle [open $report_dir/eco1_route.rpt w]
-foreach {key value} [list round $round repair [expr {$repair_from ne ""}] nets_routed [dict size $touched] wires_removed $destroyed nets_without_guides $marked nets_held $held \
-  held_shapes $shapes unrouted_nets $unrouted routing_violations $violations] {
+foreach {key value} [list round $round nets_routed [dict size $touched] wires_removed $destroyed nets_without_guides $marked nets_held $held \
+  unrouted_nets $unrouted routing_violations $violations] {
   puts $handle "$key $value"
 }
 close $handle

@@ -53,7 +53,7 @@ def wire_boxes(def_path, clocks, regular):
         if re.search(r"\+\s*USE\s+CLOCK\b", entry.group(2)):
             clocks.add(name)
             continue
-        for part in re.split(r"\b(?:ROUTED|NEW)\b", entry.group(2))[1:]:
+        for part in re.split(r"\b(?:ROUTED|FIXED|NEW)\b", entry.group(2))[1:]:
             words = part.split()
             if not words or words[0] not in LOWER_LAYERS:
                 continue

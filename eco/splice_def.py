@@ -47,7 +47,7 @@ def entries(lines, first, last):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("held", help="layout with the touched nets unrouted and every other net's wires")
-    parser.add_argument("routed", help="layout with the touched nets routed and the others held as special nets")
+    parser.add_argument("routed", help="layout with the touched nets routed and the others held")
     parser.add_argument("touched", help="list of the touched nets")
     parser.add_argument("out", help="spliced layout")
     args = parser.parse_args()
