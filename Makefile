@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: all bench model refcheck early picture routed-picture clean signoff release check-power-sources \
+.PHONY: all bench model refcheck early picture routed-picture eco1-picture clean signoff release check-power-sources \
   signoff-xcopy_engine signoff-xcopy_engine_eco1 release-xcopy_engine release-xcopy_engine_eco1 eco1-bench eco1-ci
 
 all: place
@@ -100,3 +100,9 @@ routed-picture: build/flow/final.def flow/layout_picture.py
 	mkdir -p build/picture
 	printf '%s\n' $(PICTURE_LEFS) > build/picture/lefs.txt
 	$(PYTHON_EXE) flow/layout_picture.py build/flow/final.def build/picture/lefs.txt runs/routed.png
+
+# layout picture of the ECO's routed design (release 1.1), committed as runs/eco1_routed.png
+eco1-picture: build/eco1/flow/final.def flow/layout_picture.py
+	mkdir -p build/picture
+	printf '%s\n' $(PICTURE_LEFS) > build/picture/lefs.txt
+	$(PYTHON_EXE) flow/layout_picture.py build/eco1/flow/final.def build/picture/lefs.txt runs/eco1_routed.png
