@@ -96,3 +96,107 @@ The checker took 191 s and 165 s on 12 threads. The nets routed in all,
 2,300 (1,597 touched by the patch, 35 on new cells, 666 released, 2 more in
 round 3), are within the goal of 3,194 by the route's own
 count; sign-off's ``frozen`` counts ``nets_rerouted`` itself.
+
+After the route
+---------------
+
+``make signoff-xcopy_engine_eco1 THREADS=12 ROUTE_THREADS=12`` then ran
+release 1.0's extraction, swap and check scripts in the ECO's folder, the
+ECO's hold step, the final views, the GDS, the hand-off views and the own
+checks on the ECO's database. The patch stage's figures are ``eco1_02``'s
+(unchanged): 486 patch cells and 18 repair cells added, 295 logic cells
+removed, 599 fill and decap cells displaced, 3 threshold swaps of release
+1.0 cells kept, 0 cells moved, 1,597 nets touched, 16 registers renamed.
+
+.. code-block:: text
+
+   flow: slack before
+   setup_SS_wns_ps -9.7
+   setup_SS_tns_ps -277.4
+   hold_SS_wns_ps 12.5
+   setup_FF_wns_ps 182.8
+   hold_FF_wns_ps 3.2
+   flow: after setup round 1, 82 swaps, setup WNS 16.5 ps, TNS 0.0 ps, 0 slew violations at SS
+   flow: FF alone, final
+   setup_FF_wns_ps 191.5
+   hold_FF_wns_ps 3.2
+   flow: 0 swaps taken back at FF
+   flow: before hold swaps, hold WNS 3.2 ps, TNS 0.0 ps at FF
+   hold_FF_wns_ps_after 3.2
+   flow: SS alone, after_swaps
+   setup_SS_wns_ps 16.5
+   hold_SS_wns_ps 12.5
+   flow: setup WNS 16.5 ps, hold WNS 12.5 ps at SS on the extracted layout
+
+The ECO's hold step had nothing to swap (hold at FF +3.2 ps after release
+1.0's swaps). The own checks, all on the ECO's database:
+
+.. code-block:: text
+
+   scan_shift     PASS   every chain shifts with its listed length and inversion (8 chains, 16620 flops, longest 2371)
+   reset_x        PASS   all 11 control outputs are 0 or 1 in every cycle after the reset pins rise (400 core_clk and 44 apb_clk cycles)
+   slvt_share     PASS   SLVT 1.99 % of 103070 cells (limit 32 % of the count), 3.32 % of the cell area
+   clock_tree     PASS   core_clk insertion 318.6 ps (limit 350), skew 57.3 ps (limit 80) at SS
+   upper_layers   PASS   0 shapes above M7 under xcopy_engine, 0 cells of the file hold any
+   utilization    PASS   utilization 50.0 % (target at the floorplan 46 %, placed 48.0 %), 35.1 % of the area outside the macros and halos
+   clock_slew     PASS   no clock-path slew limit is set in the SDC, so there is nothing to measure
+   abstract       PASS   all 13 occupied layers blocked over the 282.096 x 201.96 um die, SIZE equal to the die
+   own-checks: all checks passed
+
+Sign-off of the ECO level
+-------------------------
+
+The make target's sign-off run (``-j 12 --record``) failed on nothing but
+the 26 rows of ``signoff/pending`` that stood for the unrouted ECO: each of
+those checks reported "nothing fails under the pending row ...: remove the
+row", and no other item failed. With the rows removed, ``signoff run
+signoff/xcopy_engine_eco1.toml -j 6 --record --out build/signoff/eco1_run2``
+on the same build gave:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 98 s
+   PASS  structure    7 of 7 items passed, 126 s
+   PASS  placement    4 of 4 items passed, 126 s
+   PASS  grid         7 of 7 items passed, 166 s
+   PASS  equiv        6 of 6 items passed, 311 s
+   PASS  design       14 of 14 items passed, 339 s
+   PASS  frozen       6 of 6 items passed, 528 s
+   PASS  parasitics   3 of 3 items passed, 796 s
+   PASS  electrical   13 of 13 items passed, 797 s
+   PASS  slack        48 of 48 items passed, 803 s
+   PASS  corners      11 of 11 items passed, 803 s
+   PASS  lvs          7 of 7 items passed, 840 s
+   PASS  bench        15 of 15 items passed, 981 s
+   PASS  crossings    6 of 6 items passed, 1010 s
+   PASS  power        4 of 4 items passed, 1411 s
+   PASS  macros       15 of 15 items passed, 1412 s
+   PASS  rtl          6 of 6 items passed, 1418 s
+   PASS  coverage     3 of 3 items passed, 1476 s
+   PASS  ir           2 of 2 items passed, 2362 s
+   PASS  routing      6 of 6 items passed, 2586 s
+   PASS  gatesim      22 of 22 items passed, 2837 s
+   PASS  exceptions   3 of 3 items passed, 3068 s
+   PASS  constrained  19 of 19 items passed, 3070 s
+   PASS  clocks       16 of 16 items passed, 3070 s
+   PASS  sdc          21 of 21 items passed, 3072 s
+   PASS  drc          3 of 3 items passed, 3868 s
+   PASS  mutants      2 of 2 items passed, 3938 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_staged_bytes_per_cycle=32 bench_cycles=35334 synth_cells=90774 die_area_um2=56972 core_area_um2=55931 cell_area_um2=14231 wire_length_um=8.5233e+05 power_mw=72.455 period_ns=1.111 setup_slack_ns=0.016545 hold_slack_ns=0.003168 timed_endpoints=72320 exceptions=8 excepted_endpoints=7972 max_delays_ns=11.111
+   SIGNOFF PASS xcopy_engine_eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+From its report: ``frozen`` cells_added 520, cells_removed 311,
+cells_resized 85, cells_moved 0, nets_rerouted 2,278 (goals: at most 1,040,
+0 and 3,194); setup slack at SS +16.5 ps, hold at FF +3.2 ps (func); IR drop
+2.60 % (16.4 mV); DRC 0 violations; mutants 29 of 30, 18 of 20 in
+``control``; coverage 100 % of lines, 99.83 % of branches. The run wrote
+the ECO level's 15 main figures into ``runs/signoff.csv`` (the failed run
+before it had written the same values). ``make release`` of both levels and
+one ``make signoff`` from a clean checkout were not run.

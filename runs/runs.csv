@@ -46,3 +46,9 @@ eco1_03_route_checker (trial layout checks),sign-off lvs/routing/drc of the layo
 eco1_03_route_checker (checker after round 3),router's checker on the spliced layout (two grids),n/a,n/a,n/a,n/a,319,n/a
 eco1_03_route_checker (route round 4),ECO repair round of 349 nets named by the checker's markers; checker markers after it in the drc column,n/a,n/a,n/a,n/a,162,n/a
 eco1_03_route_checker (hold step; trial),release 1.0's swaps then eco/eco1_hold.tcl on the trial layout (scratch; hold at FF alone),18.0,0.0,1.5,n/a,n/a,n/a
+eco1_04_fixed_hold (trial round 5),scratch repair round of 305 nets from round 4's layout with the held nets' wiring FIXED and their pins disconnected; checker markers after it in the drc column,n/a,n/a,n/a,n/a,0,n/a
+eco1_04_fixed_hold (route round 1),ECO route from its start with FIXED hold: 1632 nets (1597 touched and 35 on new cells) for 8 passes,n/a,n/a,n/a,n/a,620,n/a
+eco1_04_fixed_hold (route round 2),2298 nets (666 released) from the patched layout to the end; checker markers after it in the drc column,n/a,n/a,n/a,n/a,2,n/a
+eco1_04_fixed_hold (route round 3),4 nets named by the two markers; route clean (0 violations; 0 nets on new cells; 0 checker markers),n/a,n/a,n/a,n/a,0,n/a
+eco1_04_fixed_hold (ECO stage),release 1.0's extraction and swap scripts on the ECO's routed database (82 SLVT swaps; SS and FF each alone),16.5,0.0,3.2,n/a,n/a,n/a
+eco1_04_fixed_hold (sign-off),signoff run of xcopy_engine_eco1 with the pending list empty: SIGNOFF PASS 30 passed (routing markers in the drc column),16.5,0.0,3.2,n/a,0,14230.7

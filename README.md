@@ -18,6 +18,8 @@ token table and segment queue macros on the north edge by the parser), the
 M6 (tan) and M7 (grey) power straps, and the routes of the staging buses,
 from `drv_rd_tdata` into the banks (blue) and from the banks to `drv_wr_tdata`
 (red).
+The ECO's routed layout (release 1.1), drawn the same way, is
+`runs/eco1_routed.png` (`make eco1-picture`).
 
 **Signed off: one `make signoff` gives SIGNOFF PASS.** In a clean checkout of
 `2df6533`, one invocation of `make signoff` rebuilt every stage from synthesis
@@ -41,32 +43,36 @@ pass, the new `abstract` check included) and the whole sign-off run of release
 1.0: `SIGNOFF PASS xcopy_engine: 29 passed; not applicable: frozen, antenna,
 levels, faults, record`, with `runs/signoff.csv` unchanged by `--record`.
 
-**Release 1.1 is not made, and its ECO level is not signed off.** Release
-1.1 is release 1.0 plus one functional ECO, the CONTROL register at 01Ch
-(Force Unit Access and Limited Retry in dword 12 of the drive commands;
+**The ECO level (release 1.1's layout) is signed off; release 1.1 is not
+made yet.** Release 1.1
+is release 1.0 plus one functional ECO, the CONTROL register at 01Ch (Force
+Unit Access and Limited Retry in dword 12 of the drive commands;
 `doc/interface.rst`, Registers and Drive commands; plan, First functional
 ECO). The RTL, bench and model changes are patches in `eco/`, which pass the
 bench on the patched copy. The gate-level patch is proved by SAT choice by
-choice, and on the patched, unrouted database sign-off's `equiv`, `rtl`,
-`frozen`, `structure` and `crossings` pass. The route of the touched nets
-runs in rounds; repair rounds from the spliced layout ended the route's own
-violations, but sign-off's trace and the router's checker on that layout
-found shorts on the new flops and corner-spacing and end-of-line markers
-between rerouted and held nets, which a round's own check against held
-nets does not see. The rounds now check the spliced layout for both and
-repair what they find: checker markers 319 after round 3 and 162 after
-round 4 (`runs/eco1_03_route_checker.rst`; round 5 was stopped in its 49th
-pass with 35 violations). The
-layout checks, timing, hand-off views and own checks of the ECO were not run
-on a clean route. Release 1.0 stays buildable and signed off, unchanged.
+choice and by sign-off's `equiv` and `rtl`. The ECO's layout is release 1.0's
+database with 520 cells added by sign-off's count and none moved: the touched
+nets are routed in rounds with every other net held by its wires, marked
+FIXED, which ended clean after three rounds (2,300 nets routed; sign-off
+counts 2,278 rerouted). On the tree of `c299f58`, `make
+signoff-xcopy_engine_eco1 THREADS=12 ROUTE_THREADS=12` built the ECO's final
+views, GDS and hand-off views and ran its own checks (all pass); its
+sign-off run failed only on the 26 pending rows of the checks that now pass
+("nothing fails under the pending row"). With those rows removed, `signoff
+run signoff/xcopy_engine_eco1.toml -j 6 --record` (its own `--out`) on the
+same build ended `SIGNOFF PASS xcopy_engine_eco1: 30 passed; not applicable:
+antenna, levels, faults, record`, with `frozen` passing and the pending
+list empty (`runs/eco1_04_fixed_hold.rst`). `make release` of both levels (release 1.1)
+was not run. Release 1.0 stays buildable and signed off, unchanged.
 
 ## Release 1.1: the CONTROL register ECO
 
 Bench figures are from `runs/eco1_01_control_register.rst` (patches of
-`1fed0a6`, unchanged since); patch and logic figures from
-`runs/eco1_02_proved_patch.rst` (commits `8e30e7d` to `90c821e`); route
-figures from `runs/eco1_03_route_checker.rst` (commits `90c821e` to this
-one), on release 1.0's build folder.
+`1fed0a6`, unchanged since); the patch's figures from
+`runs/eco1_02_proved_patch.rst` (commits `8e30e7d` to `90c821e`); route,
+layout, timing, own-check and sign-off figures from
+`runs/eco1_04_fixed_hold.rst` (the route of `c299f58` and the sign-off run
+on that tree), on release 1.0's build folder.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
@@ -77,13 +83,18 @@ one), on release 1.0's build folder.
 | Ports with CONTROL at 0 | as release 1.0, cycle for cycle | release 1.0's ten transcripts equal | bench on the patched copy |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off `mutants` |
 | Coverage | 90 % of lines and branches | 100 %, 99.83 % | sign-off `coverage` |
-| Patched netlist against the resynthesized patched RTL | equal | equal: 631 outputs, 16,630 next states, clocks, resets, 1,525 macro inputs | sign-off `equiv` on the unrouted patched database |
-| Patched netlist against the patched RTL | equal | equal: 16,661 next states | sign-off `rtl` on the unrouted patched database |
-| `cells_moved` | 0 | 0 | sign-off `frozen` on the unrouted patched database |
-| `cells_added` | at most 1,040 | 520 before the route and refill | sign-off `frozen` on the unrouted patched database |
-| `nets_rerouted` | at most 3,194 | not measured (no clean route); rounds 1 to 4 routed 2,628 nets in all | route stage |
-| Route of the touched nets | no violation, no marker of the router's checker | **not met**: after round 4, 6 route violations, 0 nets on new cells, 162 checker markers (319 after round 3), corner spacing and end-of-line rules between rerouted and held nets | route stages, `eco/eco1_check_route.tcl` |
-| Layout checks, timing, IR, DRC, LVS, own checks | release 1.0's targets | not run (no clean route). A trial sign-off run of the layout after round 3 without the two new checks failed `lvs` (15 shorts), `routing` and `drc`, and passed `frozen` | scratch trial, `runs/eco1_03_route_checker.rst` |
+| Patched netlist against the resynthesized patched RTL | equal | equal | sign-off `equiv` |
+| Patched netlist against the patched RTL | equal | equal | sign-off `rtl` |
+| `cells_moved` | 0 | 0 | sign-off `frozen` |
+| `cells_added` | at most 1,040 | 520 (the refill of 1,275 cells counted apart) | sign-off `frozen`, merge stage |
+| `nets_rerouted` | at most 3,194 | 2,278 (the route's rounds routed 2,300) | sign-off `frozen`, route stage |
+| Route of the touched nets | no violation, no marker of the router's checker | 0 route violations, 0 nets on new cells, 0 checker markers after round 3 | route stages, `eco/eco1_check_route.tcl` |
+| Setup at SS, hold at FF (func) | not negative | +16.5 ps (82 SLVT swaps; -9.7 ps before them), +3.2 ps | sign-off `slack` |
+| IR drop | release 1.0's limit | 2.60 % (16.4 mV) | sign-off `ir` |
+| DRC, LVS, routing | no marker, no open or short | 0 violations, pass, pass | sign-off `drc`, `lvs`, `routing` |
+| Power | recorded | 72.46 mW | sign-off `power` |
+| Own checks (insertion, skew, SLVT share, upper layers, utilization, scan shift, four-state reset, clock slew, abstract) | release 1.0's targets | all pass: insertion 318.6 ps, skew 57.3 ps, SLVT 1.99 %, utilization 50.0 %, 8 chains shift | `make eco1-own-checks` |
+| Sign-off run of the ECO level | SIGNOFF PASS | SIGNOFF PASS, 30 passed (`frozen` included); pending list empty | `signoff run signoff/xcopy_engine_eco1.toml --record` |
 
 ## Release 1.0: targets and results
 
@@ -240,31 +251,23 @@ Open and weaknesses:
   die, and the own check `abstract` fails on the old abstract and passes on
   the new one; a rebuild of release 1.0 at this commit writes the corrected
   abstract.
-- The ECO level (release 1.1) is open: its route has not ended clean. The
-  repair rounds ended the route's own violations (0 after round 3), and the
-  two checks added to the rounds found 29 nets of release 1.0 on new flops
-  (rerouted, 0 left) and 319 markers of the router's checker, which the
-  rounds bring down by about half a round (162 after round 4; round 5 was
-  stopped in its 49th pass with 35 violations; `runs/eco1_03_route_checker.rst`). A round checks its new wires against
-  the held nets' special shapes with fewer rules than the checker applies
-  between regular wires; holding them as regular nets instead stopped the
-  router on pin access (pins connected) or gave some 588,000 violations in
-  its first pass (pins disconnected). Next: repair rounds capped at a few
-  passes, many more of them, with the nets rerouted counted against the
-  goal each round. The layout checks, hand-off views, own checks and
-  release of the ECO were not run (`signoff/pending` for each check). `make
-  signoff` and `make release` build and judge both levels, so both end with
-  a failure until the ECO is closed; `make signoff-xcopy_engine` and `make
-  release-xcopy_engine` judge release 1.0 alone. One `make` of the route
-  from its start ran rounds 1 and 2 (equal to `eco1_02`'s) with the rounds'
-  commands then in the recipe, since moved into `eco/route_rounds.sh`, whose
-  own path for round 1 has not run; rounds 3 and 4 ran from make resumed
-  after rounds 2 and 3, and round 5 by hand with the script's commands, stopped in its 49th
-  pass, as it would not have ended within the session.
-- The hold step after the threshold swaps (`eco/eco1_hold.tcl`) was run only
-  on a trial layout that is not clean: one swap (`window_low[128]`, LVT to
-  RVT) took hold at FF from -0.3 to +1.5 ps with setup at SS unchanged at
-  +18.0 ps.
+- Release 1.1 is not made: `make release` of both levels in a clean checkout
+  of a release commit, and `runs/release_1_1.rst`, were not run. The ECO
+  level's sign-off run above ran on the ECO's build in release 1.0's build
+  folder, not from a clean checkout; one `make signoff` of both levels from a
+  clean checkout was not run at this commit. `make signoff` runs
+  `eco1-own-checks` and the ECO's sign-off run after release 1.0's, and
+  `make signoff-xcopy_engine` and `make release-xcopy_engine` judge release
+  1.0 alone.
+- The ECO route reran from its start with the FIXED hold in one `make`
+  (rounds 1 to 3); the repeatability of the rounds at another thread count
+  was not tried, and a first attempt that ran round 1 to the end was stopped
+  in its twelfth pass (`runs/eco1_04_fixed_hold.rst`). The router's checker
+  in the rounds keeps only the markers that two grids agree on; sign-off's
+  `routing` is the judge of the whole layout.
+- The hold step after the threshold swaps (`eco/eco1_hold.tcl`) found
+  nothing to swap on the ECO's layout (hold at FF +3.2 ps); its one swap so
+  far was on a scratch trial layout (`runs/eco1_03_route_checker.rst`).
 - The ECO's new cells still crowd the register block's read path (69 in one
   10 um square); the spread by a share of each bin's area moved few of them.
   A cap by count per bin (2 in 4 um) took that square to 47 in a trial, not
@@ -321,9 +324,10 @@ for the rest.
 | `make check-handoff-sdc` | Times the routed block under the stand-alone constraints and under the project's own, and fails where a port slack differs by more than 0.5 ps |
 | `make check-timing-model` | Times the routed block and a parent that holds only the models, in func and shift at SS, TT and FF, and fails where a port slack differs by more than 10 ps |
 | `make signoff` | Both levels: release 1.0 through GDS, its hand-off views, own checks and `signoff run signoff/xcopy_engine.toml --record`, beside the ECO's build; then the ECO's own checks and `signoff run signoff/xcopy_engine_eco1.toml --record` (`make signoff-xcopy_engine` for release 1.0 alone) |
+| `make eco1-picture` | Writes `runs/eco1_routed.png`, the picture of the ECO's routed layout (release 1.1), in the style of `runs/routed.png` |
 | `make release` | The same builds and own checks, then `signoff run --release` for each level, where nothing may be open (`make release-xcopy_engine` for release 1.0 alone) |
 | `make eco1-src`, `make eco1-synth`, `make eco1-patch` | The patched copy under `build/eco1/src`, its synthesis by the frozen script, and the gate-level patch written again from the two netlists |
-| `make eco1`, `make eco1-handoff`, `make eco1-own-checks` | The ECO's layout in `build/eco1/flow` (patch and repair, route rounds with their two checks of the spliced layout, then release 1.0's extraction, swap and final view scripts with the ECO's hold step), its hand-off views and own checks (release 1.0's). `ECO_ROUTE_RESUME=N` goes on from route round N's outputs in place |
+| `make eco1`, `make eco1-handoff`, `make eco1-own-checks` | The ECO's layout in `build/eco1/flow` (patch and repair, route rounds with every untouched net held by its FIXED wires and two checks of the spliced layout, then release 1.0's extraction, swap and final view scripts with the ECO's hold step), its hand-off views and own checks (release 1.0's). `ECO_ROUTE_RESUME=N` goes on from route round N's outputs in place |
 | `make eco1-bench` | `signoff run signoff/xcopy_engine_eco1.toml --only lock,design,bench,coverage,mutants` on the patched copy |
 | `make ci-flow` | The flow through global placement and `scripts/check_floorplan.py` |
 | `make early` | `signoff run --early` on the globally placed database |
