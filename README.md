@@ -196,6 +196,11 @@ Closed:
 - The project's own checks all pass on the final layout, and each was shown
   failing on a bad input (`make own-checks-selftest`).
 
+- The CONTROL register ECO's level `xcopy_engine_eco1` (release 1.1's
+  layout): route clean after three rounds with the untouched nets held by
+  FIXED wiring, own checks all pass, and its sign-off run ended SIGNOFF PASS
+  with nothing pending (`runs/eco1_04_fixed_hold.rst`, tree of `c299f58`).
+
 Open and weaknesses:
 
 - The margins are modest: setup +14.0 ps at SS and hold +2.4 ps at FF (route
