@@ -59,11 +59,11 @@ signoff-xcopy_engine_eco1: eco1-handoff eco1-patch
 	exit $$status
 
 # Release: the same builds and own checks, then the release bars of both levels, where nothing
-# may be open
+# may be open. A release run records nothing, so the two levels' runs go side by side, the ECO's
+# as soon as its build is made.
 release:
 	status=0; \
-	$(MAKE) --no-print-directory -j 3 -k release-xcopy_engine eco1-handoff eco1-patch || status=1; \
-	$(MAKE) --no-print-directory release-xcopy_engine_eco1 || status=1; \
+	$(MAKE) --no-print-directory -j 3 -k release-xcopy_engine release-xcopy_engine_eco1 || status=1; \
 	exit $$status
 
 release-xcopy_engine: $(FLOW_BUILD)/final.gds check-power-sources handoff

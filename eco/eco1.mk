@@ -121,9 +121,15 @@ eco1-handoff: eco1
 
 # The project's own checks on the ECO's database, with every own target of release 1.0
 # The floorplan and placement before the tree are release 1.0's, which the ECO keeps.
+ECO_OWN_VARS = OWN_BUILD=$(ECO_BUILD)/own FINAL_ODB=$(ECO_FLOW)/final.odb \
+  FINAL_NETLIST=$(ECO_FLOW)/final.v FINAL_GDS=$(ECO_FLOW)/final.gds FINAL_DEF=$(ECO_FLOW)/final.def \
+  FINAL_SPEF_SS=$(ECO_FLOW)/final.spef FINAL_SPEF_TT=$(ECO_FLOW)/final.spef FINAL_SPEF_FF=$(ECO_FLOW)/final.spef \
+  SCAN_CHAINS=$(ECO_FLOW)/scan_chains.txt SYNTH_NETLIST=$(ECO_SYNTH)/synth.v \
+  HANDOFF_LEF=$(ECO_FLOW)/handoff/xcopy_engine.lef
+
 eco1-own-checks: eco1-handoff $(ECO_SYNTH)/synth.v
-	$(MAKE) --no-print-directory own-checks OWN_BUILD=$(ECO_BUILD)/own FINAL_ODB=$(ECO_FLOW)/final.odb \
-	  FINAL_NETLIST=$(ECO_FLOW)/final.v FINAL_GDS=$(ECO_FLOW)/final.gds FINAL_DEF=$(ECO_FLOW)/final.def \
-	  FINAL_SPEF_SS=$(ECO_FLOW)/final.spef FINAL_SPEF_TT=$(ECO_FLOW)/final.spef FINAL_SPEF_FF=$(ECO_FLOW)/final.spef \
-	  SCAN_CHAINS=$(ECO_FLOW)/scan_chains.txt SYNTH_NETLIST=$(ECO_SYNTH)/synth.v \
-	  HANDOFF_LEF=$(ECO_FLOW)/handoff/xcopy_engine.lef
+	$(MAKE) --no-print-directory own-checks $(ECO_OWN_VARS)
+
+# One own check on the ECO's views as they stand, for the ECO level's release faults
+eco1-own-check-%:
+	$(MAKE) --no-print-directory own-check-$* $(ECO_OWN_VARS)

@@ -110,3 +110,69 @@ max = 1040
 [[goal]]
 figure = "nets_rerouted"
 max = 3194
+
+# Release faults: each own check on a bad input planted in the copy's built views of the ECO
+# level (or in the floorplan report and constraints, which the ECO shares with release 1.0)
+[[fault]]
+name = "eco1_scan_enable_tied"
+build = "python3 tests/faults/plant.py --level xcopy_engine_eco1 scan_enable"
+command = "bash tests/faults/own_check.sh scan_shift xcopy_engine_eco1"
+says = "wrong bits"
+needs = ["build/eco1/flow/final.v", "build/eco1/flow/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "eco1_flop_held_after_reset"
+build = "python3 tests/faults/plant.py --level xcopy_engine_eco1 reset_x"
+command = "bash tests/faults/own_check.sh reset_x xcopy_engine_eco1"
+says = "unknown after reset"
+needs = ["build/eco1/synth/synth.v"]
+release = true
+
+[[fault]]
+name = "eco1_slvt_heavy"
+build = "python3 tests/faults/plant.py --level xcopy_engine_eco1 slvt_share"
+command = "bash tests/faults/own_check.sh slvt_share xcopy_engine_eco1"
+says = "FAIL check_slvt_share: SLVT"
+needs = ["build/eco1/flow/final.odb"]
+release = true
+
+[[fault]]
+name = "eco1_clock_sink_cut"
+build = "python3 tests/faults/plant.py --level xcopy_engine_eco1 clock_tree"
+command = "bash tests/faults/own_check.sh clock_tree xcopy_engine_eco1"
+says = "flip-flops and macros but"
+needs = ["build/eco1/flow/final.odb", "build/eco1/flow/final.spef"]
+release = true
+
+[[fault]]
+name = "eco1_m8_shape"
+build = "python3 tests/faults/plant.py --level xcopy_engine_eco1 upper_layers"
+command = "bash tests/faults/own_check.sh upper_layers xcopy_engine_eco1"
+says = "1 shapes above M7"
+needs = ["build/eco1/flow/final.gds"]
+release = true
+
+[[fault]]
+name = "eco1_floorplan_report_garbled"
+build = "python3 tests/faults/plant.py --level xcopy_engine_eco1 utilization"
+command = "bash tests/faults/own_check.sh utilization xcopy_engine_eco1"
+says = "cannot read utilization_pct"
+needs = ["build/eco1/flow/final.odb", "build/flow/4_placed.odb"]
+release = true
+
+[[fault]]
+name = "eco1_clock_slew_limit"
+build = "python3 tests/faults/plant.py --level xcopy_engine_eco1 clock_slew"
+command = "bash tests/faults/own_check.sh clock_slew xcopy_engine_eco1"
+says = "clock pin slews over the limit"
+needs = ["build/eco1/flow/final.odb", "build/eco1/flow/final.spef"]
+release = true
+
+[[fault]]
+name = "eco1_abstract_short_of_north_edge"
+build = "python3 tests/faults/plant.py --level xcopy_engine_eco1 abstract"
+command = "bash tests/faults/own_check.sh abstract xcopy_engine_eco1"
+says = "leave part of the die open"
+needs = ["build/eco1/flow/handoff/xcopy_engine.lef", "build/eco1/flow/final.def"]
+release = true

@@ -1,17 +1,24 @@
 #!/usr/bin/env bash
-# One own check with its exit status
+# One own check with its exit status, on release 1.0's views or, with the level
+# xcopy_engine_eco1, on the ECO's
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-name=${1:?usage: own_check.sh CHECK}
-status_file=build/own/status/$name
-log=build/own/logs/$name.log
+name=${1:?usage: own_check.sh CHECK [xcopy_engine|xcopy_engine_eco1]}
+level=${2:-xcopy_engine}
+case $level in
+  xcopy_engine) target=own-check-$name; own=build/own ;;
+  xcopy_engine_eco1) target=eco1-own-check-$name; own=build/eco1/own ;;
+  *) echo "own_check: unknown level $level"; exit 1 ;;
+esac
+status_file=$own/status/$name
+log=$own/logs/$name.log
 
 # Run the check through its make target
 rm -f "$status_file" "$log"
-echo "own_check: make own-check-$name"
-if ! make --no-print-directory "own-check-$name"; then
-  echo "own_check: make own-check-$name failed"
+echo "own_check: make $target"
+if ! make --no-print-directory "$target"; then
+  echo "own_check: make $target failed"
   exit 1
 fi
 

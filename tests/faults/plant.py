@@ -11,8 +11,16 @@ sys.path.insert(0, str(ROOT / "tests" / "scripts"))
 import selftest
 
 # Relative paths only: a build folder that is a link is copied with the project,
-# and an absolute path would damage the original
-FLOW = Path("build/flow")
+# and an absolute path would damage the original. Each level has its own final views and
+# synthesis; the ECO level keeps release 1.0's floorplan and placement before the tree, whose
+# reports its own checks read, and both levels read the same constraints.
+LEVELS = {
+    "xcopy_engine": {"flow": Path("build/flow"), "synth": Path("build/flow/synth.v")},
+    "xcopy_engine_eco1": {"flow": Path("build/eco1/flow"), "synth": Path("build/eco1/synth/synth.v")},
+}
+FLOW = LEVELS["xcopy_engine"]["flow"]
+SYNTH = LEVELS["xcopy_engine"]["synth"]
+FLOORPLAN_REPORT = Path("build/flow/reports/floorplan.rpt")
 HELD_FLOP = "u_host_cmd_slice.skid_valid$_SDFFE_PP0P_"
 
 
@@ -39,7 +47,7 @@ def scan_enable():
 
 
 def reset_x():
-    netlist = need(FLOW / "synth.v")
+    netlist = need(SYNTH)
     return selftest.hold_flop(netlist, HELD_FLOP, netlist)
 
 
@@ -67,7 +75,7 @@ def upper_layers():
 
 
 def utilization():
-    report = need(FLOW / "reports" / "floorplan.rpt")
+    report = need(FLOORPLAN_REPORT)
     lines = report.read_text().splitlines()
     garbled = [line for line in lines if line.split()[:1] == ["utilization_pct"]]
     if len(garbled) != 1:
@@ -83,15 +91,48 @@ def clock_slew():
     return f"a 5 ps clock-path slew limit added to {sdc}"
 
 
+def abstract():
+    lef = need(FLOW / "handoff" / "xcopy_engine.lef")
+    lines = lef.read_text().splitlines()
+    # Every obstruction that reaches the north edge of the die stops 0.469 um short of it, as the
+    # abstract of release 1.0 did
+    inside = False
+    cut = 0
+    for number, line in enumerate(lines):
+        words = line.split()
+        if words == ["OBS"]:
+            inside = True
+        elif inside and words == ["END"]:
+            inside = False
+        elif inside and len(words) == 6 and words[0] == "RECT" and words[4] == "201.96":
+            words[4] = "201.491"
+            lines[number] = "     " + " ".join(words)
+            cut += 1
+    if cut == 0:
+        raise SystemExit(f"plant: no obstruction of {lef} reaches y = 201.96 um")
+    lef.write_text("\n".join(lines) + "\n")
+    return f"{cut} obstructions of {lef} cut back to y = 201.491 um"
+
+
 PLANTS = {"scan_enable": scan_enable, "reset_x": reset_x, "slvt_share": slvt_share, "clock_tree": clock_tree,
-          "upper_layers": upper_layers, "utilization": utilization, "clock_slew": clock_slew}
+          "upper_layers": upper_layers, "utilization": utilization, "clock_slew": clock_slew,
+          "abstract": abstract}
 
 
 def main():
-    if len(sys.argv) != 2 or sys.argv[1] not in PLANTS:
-        raise SystemExit(f"usage: plant.py {'|'.join(PLANTS)}")
+    global FLOW, SYNTH
+    arguments = sys.argv[1:]
+    level = "xcopy_engine"
+    if arguments[:1] == ["--level"] and len(arguments) >= 2:
+        level = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) != 1 or arguments[0] not in PLANTS or level not in LEVELS:
+        raise SystemExit(f"usage: plant.py [--level {'|'.join(LEVELS)}] {'|'.join(PLANTS)}")
+    FLOW = LEVELS[level]["flow"]
+    SYNTH = LEVELS[level]["synth"]
     os.chdir(ROOT)
-    say(PLANTS[sys.argv[1]]())
+    say(f"level {level}")
+    say(PLANTS[arguments[0]]())
 
 
 if __name__ == "__main__":
