@@ -50,8 +50,10 @@ $(ECO_BUILD)/patch/control_patch.tcl $(ECO_BUILD)/patch/control_scan_chains.txt 
 	  --out $(ECO_BUILD)/patch/control_patch.tcl --chains-out $(ECO_BUILD)/patch/control_scan_chains.txt \
 	  | tee $(ECO_BUILD)/patch/control_patch.log
 
-$(ECO_BUILD)/patch/xcopy_engine_eco1_frozen.toml: $(ECO_BUILD)/patch/control_patch.tcl eco/frozen_table.py
-	$(FLOW_PYTHON) eco/frozen_table.py $< $@
+$(ECO_BUILD)/frozen.inputs: $(ECO_BUILD)/patch/control_patch.tcl eco/frozen_table.py
+
+$(ECO_BUILD)/patch/xcopy_engine_eco1_frozen.toml: $(ECO_BUILD)/frozen.inputs
+	$(FLOW_PYTHON) eco/frozen_table.py $(ECO_BUILD)/patch/control_patch.tcl $@
 
 eco1-check-patch: $(ECO_BUILD)/patch/control_patch.tcl
 	cmp $(ECO_BUILD)/patch/control_patch.tcl eco/control_patch.tcl
@@ -62,7 +64,8 @@ eco1-check-patch: $(ECO_BUILD)/patch/control_patch.tcl
 $(ECO_FLOW)/eco1_stage.inputs: $(FLOW_BUILD)/final.odb eco/control_patch.tcl eco/eco1_stage.tcl eco/eco1_settings.tcl \
   flow/settings_eco.tcl $(SDC_FILES) $(FLOW_SETTINGS) $(LATE_SETTINGS)
 $(ECO_FLOW)/eco1_route.inputs: $(ECO_FLOW)/7_0_patched.odb eco/eco1_route.tcl eco/eco1_settings.tcl \
-  flow/settings_eco.tcl $(FLOW_SETTINGS) $(LATE_SETTINGS)
+  flow/settings_eco.tcl $(FLOW_SETTINGS) $(LATE_SETTINGS) eco/route_rounds.sh eco/release_nets.py eco/splice_def.py \
+  eco/hold_def.py eco/eco1_def.tcl eco/conflict_nets.py eco/eco1_check_route.tcl eco/eco1_merge.tcl $(FLOW_BUILD)/final.def
 
 $(ECO_FLOW)/7_0_patched.odb: $(ECO_FLOW)/eco1_stage.inputs
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_LOGS)/eco1_stage.log eco/eco1_stage.tcl
@@ -78,8 +81,7 @@ ECO_CHECK_MARGIN ?= 0.0
 ECO_ROUTE_RESUME ?= 0
 ECO_ROUTE = $(ECO_ENV) FLOW_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS)
 ECO_LEFS = $(KIT_DIR)/asap7_tech_7m.lef $(addprefix $(PLATFORM_DIR)/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef)
-$(ECO_FLOW)/7_routed.odb: $(ECO_FLOW)/eco1_route.inputs eco/route_rounds.sh eco/release_nets.py eco/splice_def.py \
-  eco/hold_def.py eco/eco1_def.tcl eco/conflict_nets.py eco/eco1_check_route.tcl eco/eco1_merge.tcl $(FLOW_BUILD)/final.def
+$(ECO_FLOW)/7_routed.odb: $(ECO_FLOW)/eco1_route.inputs
 	ECO_FLOW=$(ECO_FLOW) ECO_LOGS=$(ECO_LOGS) ECO_ROUTE="$(ECO_ROUTE)" FLOW_PYTHON=$(FLOW_PYTHON) \
 	  ECO_START_DEF=$(FLOW_BUILD)/final.def ECO_LEFS="$(ECO_LEFS)" ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
 	  ECO_FIRST_ROUND_PASSES=$(ECO_FIRST_ROUND_PASSES) ECO_REPAIR_MARGIN=$(ECO_REPAIR_MARGIN) \
