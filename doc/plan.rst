@@ -685,3 +685,24 @@ judged by the placement keep, and the merge stage counts the refill apart. The g
    * - ``nets_rerouted``
      - at most 3,194
      - Twice the nets that the patch touches (1,597)
+
+Release
+~~~~~~~
+
+``make release`` builds both levels and runs ``signoff run --release`` for
+each. A release run writes no record, so the two levels' runs go side by
+side, the ECO's as soon as its build is made; ``make signoff``, whose runs
+record into ``runs/signoff.csv``, runs them one after the other. The ECO
+level's configuration lists a release fault for each of the eight own
+checks: ``tests/faults/plant.py --level xcopy_engine_eco1`` plants it in the
+copy's ECO views, or, for the utilization and clock slew checks, in the
+floorplan report and the constraints that both levels share, and
+``tests/faults/own_check.sh CHECK xcopy_engine_eco1`` runs the check on the
+ECO's views (``make eco1-own-check-CHECK``). Release 1.0's configuration
+keeps the seven faults it was released with, so the abstract check has its
+release fault on the ECO level only.
+
+The ECO's make rules compare their inputs by content, as release 1.0's do:
+the route rounds' scripts and release 1.0's routed DEF are in the route's
+input stamp, and the frozen table has a stamp of its own, so a build folder
+reused in a fresh checkout reruns neither.
