@@ -59,11 +59,12 @@ signoff-xcopy_engine_eco1: eco1-handoff eco1-patch
 	exit $$status
 
 # Release: the same builds and own checks, then the release bars of both levels, where nothing
-# may be open. A release run records nothing, so the two levels' runs go side by side, the ECO's
-# as soon as its build is made.
+# may be open. The two levels' runs go one after the other, as in make signoff: a whole run
+# takes up to 9 GB, and the ECO's build beside release 1.0's run takes more.
 release:
 	status=0; \
-	$(MAKE) --no-print-directory -j 3 -k release-xcopy_engine release-xcopy_engine_eco1 || status=1; \
+	$(MAKE) --no-print-directory -j 3 -k release-xcopy_engine eco1-handoff eco1-patch || status=1; \
+	$(MAKE) --no-print-directory release-xcopy_engine_eco1 || status=1; \
 	exit $$status
 
 release-xcopy_engine: $(FLOW_BUILD)/final.gds check-power-sources handoff

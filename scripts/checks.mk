@@ -24,18 +24,23 @@ FINAL_DEF ?= build/flow/final.def
 HANDOFF_LEF ?= build/flow/handoff/xcopy_engine.lef
 
 # One command for each check
+# Each check that simulates or times works in a folder of its own build (OWN_BUILD), so that the
+# two levels' checks can run at the same time
 OWN_CHECKS ?= scan_shift reset_x slvt_share clock_tree upper_layers utilization clock_slew abstract
-OWN_COMMAND_scan_shift = $(OWN_PYTHON) scripts/check_scan_shift.py $(FINAL_NETLIST) $(SCAN_CHAINS)
-OWN_COMMAND_reset_x = $(OWN_PYTHON) scripts/check_reset_x.py $(SYNTH_NETLIST)
-OWN_COMMAND_slvt_share = $(OWN_PYTHON) scripts/check_slvt_share.py $(FINAL_ODB)
-OWN_COMMAND_clock_tree = $(OWN_PYTHON) scripts/check_clock_tree.py $(FINAL_ODB) $(FINAL_SPEF_SS) --threads 3
+OWN_COMMAND_scan_shift = $(OWN_PYTHON) scripts/check_scan_shift.py $(FINAL_NETLIST) $(SCAN_CHAINS) \
+  --work $(OWN_BUILD)/scan_shift
+OWN_COMMAND_reset_x = $(OWN_PYTHON) scripts/check_reset_x.py $(SYNTH_NETLIST) --work $(OWN_BUILD)/reset_x
+OWN_COMMAND_slvt_share = $(OWN_PYTHON) scripts/check_slvt_share.py $(FINAL_ODB) --work $(OWN_BUILD)/slvt_share
+OWN_COMMAND_clock_tree = $(OWN_PYTHON) scripts/check_clock_tree.py $(FINAL_ODB) $(FINAL_SPEF_SS) --threads 3 \
+  --work $(OWN_BUILD)/clock_tree
 OWN_COMMAND_upper_layers = $(OWN_KLAYOUT_PYTHON) scripts/check_upper_layers.py $(FINAL_GDS)
 OWN_COMMAND_utilization = $(OWN_PYTHON) scripts/check_utilization.py $(FINAL_ODB) --placed $(PLACED_ODB) \
-  --floorplan-report $(FLOORPLAN_REPORT)
+  --floorplan-report $(FLOORPLAN_REPORT) --work $(OWN_BUILD)/utilization
 OWN_COMMAND_abstract = $(OWN_PYTHON) scripts/check_abstract.py $(HANDOFF_LEF) --def $(FINAL_DEF)
 OWN_COMMAND_clock_slew = $(OWN_PYTHON) scripts/check_clock_slew.py $(FINAL_ODB) \
   --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc \
-  --spef SS=$(FINAL_SPEF_SS) --spef TT=$(FINAL_SPEF_TT) --spef FF=$(FINAL_SPEF_FF) --threads 3
+  --spef SS=$(FINAL_SPEF_SS) --spef TT=$(FINAL_SPEF_TT) --spef FF=$(FINAL_SPEF_FF) --threads 3 \
+  --work $(OWN_BUILD)/clock_slew
 
 .PHONY: own-checks own-checks-selftest own-summary
 
