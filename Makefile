@@ -60,11 +60,18 @@ signoff-xcopy_engine_eco1: eco1-handoff eco1-patch
 
 # Release: the same builds and own checks, then the release bars of both levels, where nothing
 # may be open. The two levels' runs go one after the other, as in make signoff: a whole run
-# takes up to 9 GB, and the ECO's build beside release 1.0's run takes more.
+# takes up to 9 GB, and the ECO's route beside release 1.0's run takes 21 GB more. A release run
+# records nothing, so with RELEASE_SIDE_BY_SIDE=1 and both builds made, the two runs go side by
+# side (about 20 GB).
+RELEASE_SIDE_BY_SIDE ?= 0
 release:
 	status=0; \
-	$(MAKE) --no-print-directory -j 3 -k release-xcopy_engine eco1-handoff eco1-patch || status=1; \
-	$(MAKE) --no-print-directory release-xcopy_engine_eco1 || status=1; \
+	if [ "$(RELEASE_SIDE_BY_SIDE)" = 1 ]; then \
+	  $(MAKE) --no-print-directory -j 3 -k release-xcopy_engine release-xcopy_engine_eco1 || status=1; \
+	else \
+	  $(MAKE) --no-print-directory -j 3 -k release-xcopy_engine eco1-handoff eco1-patch || status=1; \
+	  $(MAKE) --no-print-directory release-xcopy_engine_eco1 || status=1; \
+	fi; \
 	exit $$status
 
 release-xcopy_engine: $(FLOW_BUILD)/final.gds check-power-sources handoff
