@@ -52,3 +52,5 @@ eco1_04_fixed_hold (route round 2),2298 nets (666 released) from the patched lay
 eco1_04_fixed_hold (route round 3),4 nets named by the two markers; route clean (0 violations; 0 nets on new cells; 0 checker markers),n/a,n/a,n/a,n/a,0,n/a
 eco1_04_fixed_hold (ECO stage),release 1.0's extraction and swap scripts on the ECO's routed database (82 SLVT swaps; SS and FF each alone),16.5,0.0,3.2,n/a,n/a,n/a
 eco1_04_fixed_hold (sign-off),signoff run of xcopy_engine_eco1 with the pending list empty: SIGNOFF PASS 30 passed (routing markers in the drc column),16.5,0.0,3.2,n/a,0,14230.7
+eco1_05_clean_checkout (release 1.0),make signoff in a clean checkout of 236e5d7: every stage rebuilt; databases equal to route 9's; SIGNOFF PASS 29 passed,14.0,0.0,2.4,n/a,0,14204.0
+eco1_05_clean_checkout (ECO),same invocation: route rounds 620/0/0 violations as eco1_04; databases equal; SIGNOFF PASS 30 passed,16.5,0.0,3.2,n/a,0,14230.7

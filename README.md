@@ -43,8 +43,23 @@ pass, the new `abstract` check included) and the whole sign-off run of release
 1.0: `SIGNOFF PASS xcopy_engine: 29 passed; not applicable: frozen, antenna,
 levels, faults, record`, with `runs/signoff.csv` unchanged by `--record`.
 
-**The ECO level (release 1.1's layout) is signed off; release 1.1 is not
-made yet.** Release 1.1
+**Both levels from a clean checkout: one `make signoff` gives SIGNOFF PASS
+for each.** In a clean clone of `236e5d7` with an empty build folder, `make
+signoff THREADS=8 ROUTE_THREADS=12` rebuilt release 1.0 from synthesis to
+GDS and the ECO from it, with both levels' hand-off views and own checks
+(all pass), and exited 0 after 5 h 45 min with `SIGNOFF PASS xcopy_engine:
+29 passed` and `SIGNOFF PASS xcopy_engine_eco1: 30 passed` (frozen: cells
+added 520, moved 0, nets rerouted 2,278), `runs/signoff.csv` unchanged. Every
+compared database of both levels equals the signed-off ones byte for byte
+(`runs/eco1_05_clean_checkout.rst`).
+
+**Release 1.1 is not made.** `make release RELEASE_SIDE_BY_SIDE=1` at
+`ae5a256`, run beside that build, failed: the kernel's out-of-memory killer
+ended the ECO level's release run and a routing tool of release 1.0's
+(`SIGNOFF FAIL xcopy_engine: 30 passed; failed: routing`, the failed item a
+tool ended by signal 9; `runs/release_1_1.rst`).
+
+**The ECO level (release 1.1's layout) is signed off.** Release 1.1
 is release 1.0 plus one functional ECO, the CONTROL register at 01Ch (Force
 Unit Access and Limited Retry in dword 12 of the drive commands;
 `doc/interface.rst`, Registers and Drive commands; plan, First functional
@@ -200,6 +215,10 @@ Closed:
   layout): route clean after three rounds with the untouched nets held by
   FIXED wiring, own checks all pass, and its sign-off run ended SIGNOFF PASS
   with nothing pending (`runs/eco1_04_fixed_hold.rst`, tree of `c299f58`).
+- One `make signoff` of both levels in a clean checkout of `236e5d7` ended
+  SIGNOFF PASS for each, with every own check passing on both databases
+  and both levels' databases equal to the signed-off ones
+  (`runs/eco1_05_clean_checkout.rst`).
 
 Open and weaknesses:
 
@@ -256,14 +275,20 @@ Open and weaknesses:
   die, and the own check `abstract` fails on the old abstract and passes on
   the new one; a rebuild of release 1.0 at this commit writes the corrected
   abstract.
-- Release 1.1 is not made: `make release` of both levels in a clean checkout
-  of a release commit, and `runs/release_1_1.rst`, were not run. The ECO
-  level's sign-off run above ran on the ECO's build in release 1.0's build
-  folder, not from a clean checkout; one `make signoff` of both levels from a
-  clean checkout was not run at this commit. `make signoff` runs
-  `eco1-own-checks` and the ECO's sign-off run after release 1.0's, and
-  `make signoff-xcopy_engine` and `make release-xcopy_engine` judge release
-  1.0 alone.
+- Release 1.1 is not made: `make release` at `ae5a256` failed for memory
+  (the kernel ended the ECO's release run and one routing tool of release
+  1.0's run, beside the clean-checkout build; `runs/release_1_1.rst`). It
+  needs one `make release` on a machine with nothing else running. The ECO
+  level's eight release faults passed as non-release faults (8 of 8) but
+  have not run in a release run.
+- For that release the clone's copy of the build folder had the ECO's input
+  stamp written anew (its list changed at `2a5cd7e`) and `7_routed.odb`
+  marked current with `touch`, its inputs unchanged in content; the
+  clean-checkout run rebuilt that database equal. The rules of the
+  stand-alone constraint writer, the manifests and the ECO's scan chain copy
+  still compare dates, so a fresh checkout reruns them (cheap).
+- Two whole sign-off runs beside an ECO route exceed the machine's 47 GB; a
+  sign-off run takes up to 9 GB, the ECO route 21 GB.
 - The ECO route reran from its start with the FIXED hold in one `make`
   (rounds 1 to 3); the repeatability of the rounds at another thread count
   was not tried, and a first attempt that ran round 1 to the end was stopped
@@ -330,7 +355,7 @@ for the rest.
 | `make check-timing-model` | Times the routed block and a parent that holds only the models, in func and shift at SS, TT and FF, and fails where a port slack differs by more than 10 ps |
 | `make signoff` | Both levels: release 1.0 through GDS, its hand-off views, own checks and `signoff run signoff/xcopy_engine.toml --record`, beside the ECO's build; then the ECO's own checks and `signoff run signoff/xcopy_engine_eco1.toml --record` (`make signoff-xcopy_engine` for release 1.0 alone) |
 | `make eco1-picture` | Writes `runs/eco1_routed.png`, the picture of the ECO's routed layout (release 1.1), in the style of `runs/routed.png` |
-| `make release` | The same builds and own checks, then `signoff run --release` for each level, where nothing may be open (`make release-xcopy_engine` for release 1.0 alone) |
+| `make release` | The same builds and own checks, then `signoff run --release` for each level one after the other, where nothing may be open; `RELEASE_SIDE_BY_SIDE=1` runs the two side by side once both builds are made (about 20 GB); `make release-xcopy_engine` for release 1.0 alone; `make eco1-own-check-NAME` runs one own check on the ECO's views |
 | `make eco1-src`, `make eco1-synth`, `make eco1-patch` | The patched copy under `build/eco1/src`, its synthesis by the frozen script, and the gate-level patch written again from the two netlists |
 | `make eco1`, `make eco1-handoff`, `make eco1-own-checks` | The ECO's layout in `build/eco1/flow` (patch and repair, route rounds with every untouched net held by its FIXED wires and two checks of the spliced layout, then release 1.0's extraction, swap and final view scripts with the ECO's hold step), its hand-off views and own checks (release 1.0's). `ECO_ROUTE_RESUME=N` goes on from route round N's outputs in place |
 | `make eco1-bench` | `signoff run signoff/xcopy_engine_eco1.toml --only lock,design,bench,coverage,mutants` on the patched copy |
