@@ -1,7 +1,14 @@
 diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
 --- a/rtl/apb_regs.sv
 +++ b/rtl/apb_regs.sv
-@@ -23,6 +23,7 @@
+@@ -17,12 +17,13 @@
+   input  logic [31:0]   pwdata,
+   output logic [31:0]   prdata,
+   output logic          pready,
+-  output logic          pslverr,
++  output logic          pslverr_out,
+ 
+   // configuration, core_clk
    output logic [15:0]   copy_limit,
    output logic [15:0]   timer_prescale,
    output logic [15:0]   token_timeout,
@@ -9,7 +16,37 @@ diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
    output target_entry_t [TARGETS-1:0] designators,
  
    // status and events, core_clk
-@@ -80,7 +81,7 @@
+@@ -52,6 +53,9 @@
+   logic        core_running_seen;
+   logic        core_in_reset;
+   logic        ready;
++  logic        pslverr;
++  logic        core_reset_stage;
++  logic        core_running_now;
+   logic        access;
+   logic        local_register;
+   logic        core_register;
+@@ -71,6 +75,19 @@
+ 
+   assign core_in_reset = !core_running_seen;
+ 
++  // The core reset as the APB side sees it at once: low from the moment the
++  // core reset starts, high again two apb_clk edges after the core side
++  // leaves it, like core_running_seen
++  always_ff @(posedge apb_clk or negedge core_rst_n) begin
++    if (!core_rst_n) begin
++      core_reset_stage <= 1'b0;
++      core_running_now <= 1'b0;
++    end else begin
++      core_reset_stage <= 1'b1;
++      core_running_now <= core_reset_stage;
++    end
++  end
++
+   // decode the access
+   assign access = psel && penable && !ready;
+   assign local_register = paddr[11:3] == 9'd0;
+@@ -80,7 +97,7 @@
        core_register = 1'b1;
      end else if (paddr[11:6] == 6'd0) begin
        case (paddr[5:2])
@@ -18,7 +55,20 @@ diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
          default: core_register = 1'b0;
        endcase
      end else begin
-@@ -212,11 +213,13 @@
+@@ -114,6 +131,12 @@
+ 
+   assign pready = ready && apb_rst_n;
+ 
++  // An access to a core register that ends while the core is in reset ends
++  // with an error, even when the core performed it before the reset started
++  // and its acknowledge came first: the reset takes the error at once,
++  // without the synchronizer's delay. paddr holds still until the access ends.
++  assign pslverr_out = pslverr || (ready && core_register && !core_running_now);
++
+   // read data
+   always_ff @(posedge apb_clk) begin
+     if (request && acknowledge_seen) begin
+@@ -212,11 +235,13 @@
        copy_limit <= 16'h00FF;
        timer_prescale <= 16'h3FFF;
        token_timeout <= 16'h0400;
@@ -33,7 +83,7 @@ diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
        endcase
      end
    end
-@@ -300,6 +303,7 @@
+@@ -300,6 +325,7 @@
          4'h4: read_value = {16'd0, copy_limit};
          4'h5: read_value = {16'd0, timer_prescale};
          4'h6: read_value = {16'd0, token_timeout};
@@ -237,7 +287,12 @@ diff -ruN a/rtl/xcopy_engine.sv b/rtl/xcopy_engine.sv
    target_entry_t [TARGETS-1:0] designators;
    logic                       dropped_completion;
    logic                       dropped_packet;
-@@ -232,6 +233,7 @@
+@@ -228,10 +229,11 @@
+     .pwdata             (apb_pwdata),
+     .prdata             (apb_prdata),
+     .pready             (apb_pready),
+-    .pslverr            (apb_pslverr),
++    .pslverr_out        (apb_pslverr),
      .copy_limit         (copy_limit),
      .timer_prescale     (timer_prescale),
      .token_timeout      (token_timeout),
