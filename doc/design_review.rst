@@ -279,7 +279,8 @@ reset, the two bits on each of the three command kinds and on the source
 range entry beat, every port with CONTROL at 0 and at each other value
 forced, and the register's reset value, reserved bits and clock gate. It
 found no failing case. It raised two points on the specification that hold
-for release 1.0 as well and were not changed:
+for release 1.0 as well. The interface specification, section Resets, closes
+both:
 
 .. list-table::
    :header-rows: 1
@@ -293,18 +294,19 @@ for release 1.0 as well and were not changed:
    * - ECO-R1
      - An access waiting when a core reset starts ends with ``apb_pslverr``
        at the fourth ``apb_clk`` rising edge after ``core_rst_n`` falls (30.5
-       to 39.8 ns), where the specification says within three cycles without
+       to 39.8 ns), where the specification said within three cycles without
        saying where the count starts.
      - low
-     - Open: the wording is release 1.0's; the bench allows four edges.
+     - Closed. In release 1.1 an access that has not ended when
+       ``core_rst_n`` falls ends with ``apb_pslverr`` by the fourth
+       ``apb_clk`` rising edge after the fall, or after one wait state if
+       that is later.
      - Bench ``resets`` and ``control``
    * - ECO-R2
-     - A core register access that starts in the first ``apb_clk`` cycle
-       after the core has left reset still ends with ``apb_pslverr``, since
-       the APB side sees the reset's end through its synchronizer; the
-       specification speaks only of accesses during the reset.
+     - The specification spoke only of core register accesses during a core
+       reset, and not of those that begin as the core leaves it.
      - low
-     - Open: the behaviour is release 1.0's and is safe; the specification
-       does not yet say that core accesses end with an error until STATUS
-       bit 0 reads 0.
+     - Closed. An access whose setup phase begins before the core domain
+       leaves reset ends with ``apb_pslverr``, and one that begins later is
+       performed.
      - Bench ``control`` (accesses swept across the reset's end)

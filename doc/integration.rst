@@ -630,11 +630,11 @@ Reset the drive port engines with ``core_rst_n``, so that a command that the
 reset cuts on ``drv_sq`` is discarded on both sides. Commands in flight are
 forgotten, and the epoch (bit 7 of the command identifier and of
 ``drv_rd_tid``) flips when the reset ends, so completions and read data from
-before it are dropped and counted. An APB access to a core register during a
-core reset, or waiting when it starts, ends with ``apb_pslverr`` within three
-``apb_clk`` cycles. After a core reset the block discards host beats until
-one with ``host_cmd_tuser[31]`` set, so the rest of a list that the reset
-cut is dropped if your host DMA still sends it.
+before it are dropped and counted. Which APB accesses to core registers end
+with ``apb_pslverr`` around a core reset, and by when, is given in the
+interface specification, section Resets. After a core reset the block
+discards host beats until one with ``host_cmd_tuser[31]`` set, so the rest of
+a list that the reset cut is dropped if your host DMA still sends it.
 
 Hold ``test_mode`` and ``scan_en`` low in functional operation. With
 ``test_mode`` high the reset pins drive the resets directly, past the

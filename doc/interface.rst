@@ -185,15 +185,16 @@ carries ``host_cmd_tuser``:
    * - 31
      - First beat of a list. Must be 1 on the first beat and 0 on the others.
 
-Bits 15:13 and 30:28 are reserved. A beat with bit 31 set always starts a new
-list. After a core reset the engine discards beats until one with bit 31 set
-arrives, because the host DMA may still hold the rest of a list that the reset
-cut.
+Bits 15:13 and 30:28 are reserved and ignored. A beat with bit 31 set always
+starts a new list. After a core reset the engine discards beats until one with
+bit 31 set arrives, because the host DMA may still hold the rest of a list
+that the reset cut.
 
 Logical blocks are 512 bytes, so a block is 16 beats. LBAs are handled to 48
-bits. A range may end exactly at 2\ :sup:`48`, and a descriptor whose LBA or
-end of range lies past it is rejected. Every multi-byte list field is big
-endian, the token identifier too. On the last beat ``host_cmd_tkeep`` is read
+bits. Every LBA must be below 2\ :sup:`48`, in a segment of 0 blocks too, and
+a range may end exactly at 2\ :sup:`48` but not past it. A descriptor that
+breaks either rule is rejected. Every multi-byte list field is big endian, the
+token identifier too. On the last beat ``host_cmd_tkeep`` is read
 in groups of four bytes: bytes 4k to 4k+3 count as present when bit 4k+3,
 that of the group's last byte, is set, and the other bits are not read. This
 is enough because every field ends on a four-byte boundary. A first beat that arrives
@@ -251,8 +252,10 @@ POPULATE TOKEN
 
 A list of one or two ranges, each of at least one block, creates a token on
 the logical unit that ``host_cmd_tuser`` names, in a free row of the token
-table. The status record returns the token identifier: bits 5:0 are the row
-and bits 31:6 a check value that changes with every token created.
+table. A token keeps the drive and namespace that its unit had when the parser
+started its list. The status record returns the token identifier: bits 5:0
+are the row and bits 31:6 a check value that changes with every token
+created.
 
 WRITE USING TOKEN
 ~~~~~~~~~~~~~~~~~
@@ -274,17 +277,22 @@ WRITE USING TOKEN
    * - 48 onwards
      - Destination range descriptors, as for POPULATE TOKEN
 
+This list is not the SBC-3 parameter data. The host DMA puts the token
+identifier in place of the 512-byte ROD token, so the ranges start at byte 48.
+
 A list of one or two destination ranges copies the token's data, from the
 offset on, into the ranges of the logical unit that ``host_cmd_tuser`` names,
-in order. The token's timer is set to its timeout when it is created and
-again at each WRITE USING TOKEN that uses it. Each pass of the timer walker,
-one a tick, takes one from it, and a pass that finds it at 0 expires the
-token, so a token lives from N to N+1 ticks after its last use. A pass takes up
-to 128 cycles, so with TIMER_PRESCALE at 0 some ticks are lost. The check
-value counts up from 0 after a core reset, and a new token takes the lowest
-free row. A rejected WRITE USING TOKEN changes neither the timer nor the
-in-use state. The engine splits the copy into segments, one for each piece that is
-contiguous in both source and destination, so at most three. Each gets a
+in order. The token's timer is set to its timeout of N ticks when it is
+created and again at each WRITE USING TOKEN that uses it. Each pass of the
+timer walker, one a tick, takes one from it, and a pass that finds it at 0
+expires the token. A token in use is not aged, so it lives N to N+1 ticks
+after the last record of the last WRITE USING TOKEN that used it leaves, or
+after it is created if none has used it. A pass takes up to 128 cycles, so
+with TIMER_PRESCALE at 0 some ticks are lost. The first token after a core
+reset has check value 0, and a new token takes the lowest free row. A
+rejected WRITE USING TOKEN changes neither the timer nor the in-use state. The
+engine splits the copy into segments, one for each piece that is contiguous in
+both source and destination, so at most three. Each gets a
 status record. The token must be valid, its check value must match, it must
 not be in use by another WRITE USING TOKEN, and the destination total must not
 exceed the token's length less the offset.
@@ -311,8 +319,8 @@ What went before an error stands.
    * - A segment descriptor whose type is not 02h, whose length is not 0018h,
        whose target index is not below the list's target count, or whose
        range passes 2\ :sup:`48`
-     - That segment's record is BAD_SEGMENT; every later segment of the list
-       is NOT_DONE.
+     - That segment's record is BAD_SEGMENT, and every later segment
+       descriptor of the list gives NOT_DONE.
    * - The list ends (tlast) before its header's lengths are reached
      - The next segment's record is BAD_LIST and last. For a token list, one
        BAD_LIST record, last.
@@ -332,14 +340,20 @@ What went before an error stands.
      - One TOKEN_SHORT record, last
 
 A token list's checks come in this order: BAD_LIST, BAD_TARGET, BAD_RANGES,
-then NO_TOKEN_SPACE or BAD_TOKEN and TOKEN_SHORT.
+then NO_TOKEN_SPACE or BAD_TOKEN and TOKEN_SHORT. A token list whose range
+descriptor length gives more than two ranges is rejected when that length is
+read (BAD_TARGET if the unit's entry is not valid, else BAD_RANGES), even if
+the list then ends early.
 
 Status records
 --------------
 
 Every segment gives exactly one record, and so does every token list and
 every rejected list. Records leave in the order of the descriptors, across
-lists too. ``host_sts_tlast`` marks the last record of a list.
+lists too. ``host_sts_tlast`` marks the last record of a list. At most 64
+records are unretired at once, one in each entry of the ring. When the ring is
+full, the next segment waits in the segment queue until a record leaves, and
+once that queue is full too, ``host_cmd_tready`` stays low until then.
 
 .. list-table::
    :header-rows: 1
@@ -402,14 +416,16 @@ lists too. ``host_sts_tlast`` marks the last record of a list.
      - TOKEN_SHORT
      - See list errors
 
-A failed segment keeps the first error that it sees. Records after a
-BAD_SEGMENT are NOT_DONE even when they are bad themselves. The info word is
-the descriptor's block count for BAD_SEGMENT and NOT_DONE, and 0 for BAD_LIST,
-BAD_TARGET and the token list errors. When a segment fails,
-every later segment of its list reports NOT_DONE unless it failed on its own
-first, and no command of those later segments is issued from then on. Staged
-chunks of the failed and later segments whose writes were not yet issued are
-abandoned. Earlier segments of the list are not affected and finish normally.
+When a segment fails, every later segment of its list reports NOT_DONE
+unless it failed on its own first, and no further command of the failed
+segment or of those later segments is issued. Staged chunks of the failed and
+later segments whose writes were not yet issued are abandoned. Earlier
+segments of the list are not affected and finish normally. A failed segment
+keeps the first error that it sees. A bad descriptor reports BAD_SEGMENT and a
+list that ends early BAD_LIST even after an earlier failure, except that
+descriptors after a BAD_SEGMENT report NOT_DONE. The info word is the
+descriptor's block count for BAD_SEGMENT and NOT_DONE, and 0 for BAD_LIST,
+BAD_TARGET and the token list errors.
 
 Segments may overlap in execution, within a list and across lists. The engine
 makes no check between the ranges of different segments, so the host must wait
@@ -420,11 +436,11 @@ Drive commands
 --------------
 
 A same-namespace segment becomes NVMe Copy commands, each with one source
-range entry and at most COPY_LIMIT + 1 blocks. Any other segment becomes 4 KiB
-chunks: reads of at most 8 blocks into the staging buffer, each followed by a
-write of the same blocks, from the same place in the segment, to the
-destination. The chunks of a segment start at its first block, so only the
-last one can be short.
+range entry. Any other segment becomes 4 KiB chunks, each a read of at most 8
+blocks into the staging buffer followed by a write of the same blocks, from
+the same place in the segment, to the destination. Copies, like chunks, start
+at the segment's first block, and every one but the last has the full size,
+COPY_LIMIT + 1 blocks for a Copy and 8 for a chunk.
 
 A command is two beats on ``drv_sq`` (dwords 0 to 7, then 8 to 15, dword 0 in
 bits 31:0), and an NVMe Copy adds a third beat, its source range entry.
@@ -481,9 +497,10 @@ dword 12 at 0.
 The command identifier is ``{7'b0, write, epoch, tag[6:0]}``. ``tag`` is the
 tracker entry, ``write`` is 1 only for the write of a staged chunk, and
 ``epoch`` flips at every release of the core reset. COPY_LIMIT is read once
-for each segment, so a register write never splits a segment two ways. A
-command that was already granted when its list failed is still sent. A staged chunk uses one
-tag for its read and its write. The engine holds at most IN_FLIGHT commands
+for each segment, so a register write never splits a segment two ways, and
+the rule for a CONTROL write above holds for COPY_LIMIT too. A command that
+was already granted when its list failed is still sent. A staged chunk uses
+one tag for its read and its write. The engine holds at most IN_FLIGHT commands
 (tags) at once and at most 8 staged chunks (credits).
 
 Completions and data
@@ -562,7 +579,9 @@ ends with ``apb_pslverr``. Reserved bits read 0 and ignore writes.
      - TIMER_PRESCALE
      - RW
      - 3FFFh
-     - Bits 15:0: a token timer tick comes every (value + 1) x 64 core cycles
+     - Bits 15:0: a token timer tick comes every (value + 1) x 64 core
+       cycles. A write applies to the tick in progress, so a lower value can
+       end it within 64 cycles.
    * - 018h
      - TOKEN_TIMEOUT
      - RW
@@ -588,18 +607,21 @@ ends with ``apb_pslverr``. Reserved bits read 0 and ignore writes.
      - SEGMENTS_RETIRED
      - RO, write clears
      - 0
-     - Bits 31:0: status records sent, wrapping
+     - Bits 31:0: status records sent, wrapping. A record counts as it is
+       passed to the ``host_sts`` output, up to two before it is taken.
    * - 02Ch
      - LISTS_RECEIVED
      - RO, write clears
      - 0
-     - Bits 31:0: lists started, wrapping
+     - Bits 31:0: lists started, wrapping. A list counts when the parser
+       starts it, before its first record.
    * - 030h
      - OCCUPANCY
      - RO
      - 00000800h
      - Bits 6:0: tags in use. Bits 11:8: free credits. Bits 22:16: ring
-       entries in use. Bits 30:24: valid tokens.
+       entries in use. Bits 30:24: valid tokens, a new token counting from
+       before its record leaves.
    * - 100h + 16i
      - DESIGNATOR_LOW[i]
      - RW
@@ -646,13 +668,18 @@ Timing rules
      - Bound
    * - From the last beat of a segment descriptor taken on ``host_cmd`` to the
        first beat of its first command on ``drv_sq``, with the queue empty,
-       a free tag and credit, and ``drv_sq_ready`` high
+       a free tag and credit, and ``drv_sq_ready`` high. Cycles are counted
+       from the clock edge that takes the descriptor's last beat to the edge
+       at which ``drv_sq_valid`` rises, one before the edge that takes the
+       command's first beat.
      - At most 10 cycles (6 in this design)
    * - A WRITE USING TOKEN, from the last beat of its list to its first
-       command, under the same conditions
-     - At most 16 cycles
+       command, under the same conditions and counted the same way
+     - At most 16 cycles (14 in this design)
    * - Staging throughput, each way, while no stream waits on the drives
-     - One beat a cycle
+     - One beat a cycle. After a read packet whose length is not a whole
+       number of blocks, ``drv_rd_tready`` can be low for one cycle in the
+       next packet.
    * - Sustained staged copy rate with a credit round trip of T cycles
      - min(32, 32768 / T) bytes a cycle
 
@@ -671,7 +698,9 @@ follows.
    * - Staging bank
      - A read for ``drv_wr`` and a write from ``drv_rd``
      - The read wins. The write beat waits one cycle in a holding register,
-       and neither stream loses rate.
+       and while no stream waits on the drives neither stream loses rate,
+       except that after a read packet whose length is not a whole number of
+       blocks ``drv_rd_tready`` can be low for one cycle in the next packet.
    * - Token row
      - The inactivity timer walker and a POPULATE TOKEN or WRITE USING TOKEN
      - The list wins. A walker update of a row that a list wrote in the
@@ -679,9 +708,11 @@ follows.
    * - Token row
      - Two WRITE USING TOKEN lists on one token
      - The second one is rejected with BAD_TOKEN while the first is in use
-       (from its lookup until its last record leaves). A lookup in the
-       cycles while that last record is offered on ``host_sts`` but not yet
-       taken may find the token either in use or free.
+       (from its lookup until its last record leaves). A WRITE USING TOKEN
+       looks its token up after the beat that holds its last range
+       descriptor is taken and before its first command or record. A lookup
+       in the cycles while that last record is offered on ``host_sts`` but
+       not yet taken may find the token either in use or free.
    * - Tag or credit
      - A return and a new command
      - A tag or credit returned in one cycle is granted from the next.
@@ -716,11 +747,17 @@ Resets
    * - ``core_rst_n`` alone
      - 50 ns and 8 ``core_clk`` cycles
      - Clears every core register, the designator table, the tokens, the
-       queue, the ring and the tags. The epoch flips when it ends. An APB
-       access to a core register during it, or waiting when it starts, ends
-       with ``apb_pslverr`` within three ``apb_clk`` cycles. Commands in
-       flight are forgotten, and the drive port engines must be reset with
-       it.
+       queue, the ring and the tags. The epoch flips when it ends. Commands
+       in flight are forgotten, and the drive port engines must be reset
+       with it. An APB access to a core register that has not ended when
+       ``core_rst_n`` falls, or whose setup phase begins after that and
+       before the core domain leaves reset, ends with ``apb_pslverr``. It
+       ends by the fourth ``apb_clk`` rising edge after ``core_rst_n`` falls
+       or after one wait state, whichever is later. An access whose setup
+       phase begins after the core domain has left reset is performed. In
+       release 1.0 an access that the core performed just before the reset
+       can end without an error if its acknowledge reaches the APB side
+       before the reset does.
    * - ``apb_rst_n`` alone
      - 50 ns and 5 ``apb_clk`` cycles
      - Clears the APB side and its handshake. A core register write that the
