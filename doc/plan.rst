@@ -486,15 +486,19 @@ clock tree and hold buffers will add to the placed count.
 First functional ECO
 --------------------
 
-Release 1.1 is release 1.0 with one change made as a functional ECO: the
-CONTROL register, whose FUA and LR bits set Force Unit Access and Limited
-Retry in dword 12 of the drive commands (Interface specification, Registers
-and Drive commands). Release 1.0's RTL, constraints, flow scripts up to GDS
+Release 1.1 is release 1.0 with two changes made as one functional ECO. The
+first is the CONTROL register, whose FUA and LR bits set Force Unit Access and
+Limited Retry in dword 12 of the drive commands (Interface specification,
+Registers and Drive commands). The second ends every core register access
+that ends while the core is in reset with ``apb_pslverr`` (Interface
+specification, Resets); release 1.0 keeps the case in which the core performed
+the access just before its reset and the acknowledge reached the APB side
+first, so that the access ended without an error. Release 1.0's RTL, constraints, flow scripts up to GDS
 and sign-off configuration stay as they are, so ``make`` still rebuilds its
 database. The RTL, bench and model changes are patches in ``eco/``, which
 ``eco/apply.sh`` applies to a copy under ``build/eco1/src``.
 
-The RTL change adds 15 flip-flops:
+The RTL changes add 17 flip-flops:
 
 .. list-table::
    :header-rows: 1
@@ -523,6 +527,19 @@ The RTL change adds 15 flip-flops:
      - Completion tracker
      - core_clk
      - FUA of the staged write being issued
+
+The register block's APB side also gets a reset synchronizer of the core
+reset, ``core_reset_stage`` and ``core_running_now``, clocked by apb_clk and
+cleared at once by the core's synchronized reset, so that it shows the reset
+from the moment it starts and releases two apb_clk edges after the core side
+leaves it, as ``core_running_seen`` does. ``apb_pslverr`` is the registered
+error OR'ed with ``apb_pready`` AND a core register address AND that
+synchronizer in reset. The error register keeps its name, ``pslverr``, and
+the module's output becomes ``pslverr_out``, so that release 1.0's flip-flop
+stays. The new path into the flops' reset pins is a core_clk to apb_clk
+crossing under the crossing bound of the constraints, like every other one;
+the assertion reaches ``apb_pslverr`` through the flops' clear arcs and is
+not a timed path.
 
 The submission mux sets bit 30 of dword 12 from the selected command's FUA and
 bit 31 from the translator's LR, which a staged write never carries. The
@@ -556,12 +573,17 @@ register, port and macro output a shared variable, and yosys-abc's SAT solver
 looks for an input that tells a pair apart. A cut point that it tells apart
 is taken out, an override whose next state differs with all its cut points
 proved is replaced by a cone copy, and the cones are copied again, until every
-pair is proved. Then every other register's next state and every output of
+pair is proved. An output whose function changes (``apb_pslverr``) is patched
+the same way, the override OR'ing a condition into release 1.0's value; the
+port keeps its net and pin, and release 1.0's driver moves to a net of its own
+(``patch_port`` in the ECO stage). Then every other register's next state and every output of
 release 1.0 are proved unchanged in the same way, so that a change that the
 patterns missed is found and patched too. An undecided pair stops the script.
-New flip-flops are scan flip-flops, clocked
-from the leaf net of the nearest release 1.0 flip-flop under the same clock
-gate or port, and stitched into the nearest chain of core_clk (chains 0 to 6,
+New flip-flops are clocked from the leaf net
+of the nearest release 1.0 flip-flop under the same clock gate or port. A
+flip-flop with an asynchronous set or reset keeps the master that synthesis
+gave it and stays off the chains, as release 1.0's reset synchronizers do.
+Every other one is a scan flip-flop, stitched into the nearest chain of core_clk (chains 0 to 6,
 never chain 7, which holds the apb_clk flip-flops and has no lockup latch),
 ahead of that chain's next flip-flop, whose hold buffers they take over. Gates
 of release 1.0 left without a load are removed. The patch is committed as
@@ -690,9 +712,10 @@ Release
 ~~~~~~~
 
 ``make release`` builds both levels and runs ``signoff run --release`` for
-each. A release run writes no record, so the two levels' runs go side by
-side, the ECO's as soon as its build is made; ``make signoff``, whose runs
-record into ``runs/signoff.csv``, runs them one after the other. The ECO
+each, one after the other, because a whole run takes up to 9 GB and the ECO's
+route beside release 1.0's run takes 21 GB more. A release run writes no
+record, so with ``RELEASE_SIDE_BY_SIDE=1`` and both builds made the two runs
+go side by side (about 20 GB). The ECO
 level's configuration lists a release fault for each of the eight own
 checks: ``tests/faults/plant.py --level xcopy_engine_eco1`` plants it in the
 copy's ECO views, or, for the utilization and clock slew checks, in the

@@ -124,17 +124,16 @@ def main():
                          % (len(missing), missing[0]))
     if not changed:
         raise SystemExit("control_patch: no register of release 1.0 changes its next state")
-    for port in new.outputs:
-        if port.startswith("scan_out"):
-            continue
-        if new_sim.value(port) != old_sim.value(port):
-            raise SystemExit("control_patch: output %s changed, which this patch does not handle" % port)
-    log("%d registers added, %d registers with a new next state, seen in %d of %d patterns (%.0f s)"
-        % (len(added), len(changed), shown, args.bits, time.time() - start))
+    changed_ports = [port for port in new.outputs
+                     if not port.startswith("scan_out") and new_sim.value(port) != old_sim.value(port)]
+    log("%d registers added, %d registers with a new next state, %d outputs changed, seen in %d of %d patterns "
+        "(%.0f s)" % (len(added), len(changed), len(changed_ports), shown, args.bits, time.time() - start))
     for key in added:
         log("  added   " + key)
     for key in changed:
         log("  changed " + key)
+    for port in changed_ports:
+        log("  changed output " + port)
 
     # Index the old nets by their words, as cut points for the new cones
     clock_words = {old_sim.value(port) for port in ("core_clk", "apb_clk")}
@@ -173,7 +172,14 @@ def main():
             counter[0] += 1
             return "%s_%d" % (prefix, counter[0])
 
+        def resolve(net):
+            """The net that an assign copies, as the yosys netlist drives some ports"""
+            while new.driver.get(net, ("",))[0] == "assign":
+                net = new.driver[net][1]
+            return net
+
         def new_net_for(net):
+            net = resolve(net)
             if net in nets:
                 return nets[net]
             key = new_sim.source_key(net)
@@ -221,6 +227,10 @@ def main():
             while index < len(seen) and len(seen) < limit:
                 current = seen[index]
                 index += 1
+                if new.driver.get(current, ("",))[0] == "assign":
+                    if resolve(current) not in seen:
+                        seen.append(resolve(current))
+                    continue
                 if new_sim.source_key(current) is not None:
                     continue
                 name, pin = new.driver[current]
@@ -238,6 +248,9 @@ def main():
             while stack:
                 current = stack.pop()
                 if current in nets or current in needed:
+                    continue
+                if new.driver.get(current, ("",))[0] == "assign":
+                    stack.append(resolve(current))
                     continue
                 if new_sim.source_key(current) is not None or candidates(current, new_sim.value(current)):
                     continue
@@ -262,9 +275,7 @@ def main():
                 inverted[net] = make_cell("INVx1_ASAP7_75t_R", {"A": ref}, "Y")
             return inverted[net]
 
-        def override(key, limit):
-            old_d = old.instances[old_registers[key]][1]["D"]
-            new_d = new.instances[new_registers[key]][1]["D"]
+        def override(old_d, new_d, limit):
             word_old = old_sim.value(old_d)
             word_new = new_sim.value(new_d)
             diff = word_old ^ word_new
@@ -336,9 +347,10 @@ def main():
         hows = {}
         for key in changed:
             d_net = new.instances[new_registers[key]][1]["D"]
+            old_d = old.instances[old_registers[key]][1]["D"]
             before = len(cells)
             copy = copy_cost(d_net)
-            result = override(key, copy) if copy > 1 and key not in cone_only else None
+            result = override(old_d, d_net, copy) if copy > 1 and key not in cone_only else None
             if result is None:
                 result = new_net_for(d_net)
                 how = "cone"
@@ -347,16 +359,40 @@ def main():
             edits.append((old_registers[key], "D", result))
             hows[key] = how
             log("  %3d cells for %s (%s, a cone copy would take %d)" % (len(cells) - before, key, how, copy))
+
+        # An output port takes a new driver and keeps its net; the old driver moves to a net of its own
+        ports = []
+        for port in changed_ports:
+            key = "port:" + port
+            before = len(cells)
+            copy = copy_cost(port)
+            result = override(port, port, copy) if copy > 1 and key not in cone_only else None
+            how = "override"
+            if result is None:
+                result = new_net_for(port)
+                how = "cone"
+            if result[0] != "new":
+                raise SystemExit("control_patch: output %s would take an old net, which this patch does not handle"
+                                 % port)
+            ports.append((port, result))
+            hows[key] = how
+            log("  %3d cells for %s (%s, a cone copy would take %d)" % (len(cells) - before, key, how, copy))
+
+        # Plain flops become scan flops; a flop with an asynchronous set or reset keeps its master and
+        # stays off the chains, like the reset synchronizers of release 1.0
         flops = {}
         for key in added:
             name = new_registers[key]
-            connections = new.instances[name][1]
-            d_net = new_net_for(connections["D"])
-            q_net = new_net_for(connections["QN"])
-            flops[name] = {"key": key, "D": d_net, "QN": q_net, "root": clock_root(new, connections["CLK"])}
+            master, connections = new.instances[name]
+            inputs = [pin for pin in library.cells[master]["inputs"] if pin in connections and pin != "CLK"]
+            flops[name] = {"key": key, "QN": new_net_for(connections["QN"]), "root": clock_root(new, connections["CLK"]),
+                           "scan": inputs == ["D"], "master": SCAN_FLOP if inputs == ["D"] else master,
+                           "inputs": inputs}
+            for pin in inputs:
+                flops[name][pin] = new_net_for(connections[pin])
         log("copied %d cells into the cones (%.0f s)" % (len(cells), time.time() - start))
         return {"cells": cells, "order": order, "edits": edits, "flops": flops, "nets": nets, "uses": uses,
-                "sources": sources, "hows": hows}
+                "sources": sources, "hows": hows, "ports": ports}
 
     def reference(ref):
         kind, value = ref
@@ -391,8 +427,14 @@ def main():
             pairs.append((("N", new.instances[new_registers[key]][1]["D"]), reference(ref)))
             meaning.append(("register", key, state["hows"][key]))
         for name, flop in state["flops"].items():
-            pairs.append((("N", new.instances[name][1]["D"]), reference(flop["D"])))
-            meaning.append(("register", flop["key"], "cone"))
+            for pin in flop["inputs"]:
+                if flop[pin][0] == "tie":
+                    continue
+                pairs.append((("N", new.instances[name][1][pin]), reference(flop[pin])))
+                meaning.append(("register", flop["key"], "cone"))
+        for port, ref in state["ports"]:
+            pairs.append((("N", port), reference(ref)))
+            meaning.append(("register", "port:" + port, state["hows"]["port:" + port]))
         results = prover.prove(pairs, folder=os.path.join(os.path.dirname(os.path.abspath(args.out)), "proofs"))
         false_cuts = [m for m, r in zip(meaning, results) if not r and m[0] == "cut"]
         for m, r in zip(meaning, results):
@@ -415,7 +457,7 @@ def main():
                                   ("O", old.instances[old_registers[key]][1]["D"])))
                     whole_meaning.append(key)
             for port in new.outputs:
-                if not port.startswith("scan_out"):
+                if not port.startswith("scan_out") and port not in changed_ports:
                     whole.append((("N", port), ("O", port)))
                     whole_meaning.append("port:" + port)
             results = prover.prove(whole, folder=os.path.join(os.path.dirname(os.path.abspath(args.out)), "proofs"))
@@ -426,9 +468,8 @@ def main():
                 break
             for key in missed:
                 log("  missed by the patterns: " + key)
-                if key.startswith("port:"):
-                    raise SystemExit("control_patch: output %s changed, which this patch does not handle" % key[5:])
-            changed.extend(missed)
+            changed.extend(key for key in missed if not key.startswith("port:"))
+            changed_ports.extend(key[5:] for key in missed if key.startswith("port:"))
             continue
         for _, key, how in failed:
             log("  differs %s (%s)" % (key, how))
@@ -438,9 +479,9 @@ def main():
                 cone_only.add(key)
     else:
         raise SystemExit("control_patch: next states still differ after 20 proofs")
-    cells, order, edits, flops, nets = (state[k] for k in ("cells", "order", "edits", "flops", "nets"))
-    log("every patched next state proved equal to the new synthesis (%d registers, %d cut points, %d overrides "
-        "taken back)" % (len(edits) + len(flops), len(proven), len(cone_only)))
+    cells, order, edits, flops, nets, ports = (state[k] for k in ("cells", "order", "edits", "flops", "nets", "ports"))
+    log("every patched next state and output proved equal to the new synthesis (%d registers, %d outputs, %d cut "
+        "points, %d overrides taken back)" % (len(edits) + len(flops), len(ports), len(proven), len(cone_only)))
 
 
     # Place each new cell at the middle of the old pins on its nets
@@ -465,7 +506,7 @@ def main():
     targets = {}
     pins_of = {name: cells[name]["pins"] for name in order}
     for name, flop in flops.items():
-        pins_of[name] = {"D": flop["D"], "QN": flop["QN"]}
+        pins_of[name] = dict({pin: flop[pin] for pin in flop["inputs"]}, QN=flop["QN"])
     ends_of_new = {}
     for name, pins in pins_of.items():
         for ref in pins.values():
@@ -474,6 +515,10 @@ def main():
     for instance, pin, ref in edits:
         if ref[0] == "new":
             ends_of_new.setdefault(ref[1], []).append(instance)
+    port_points = {}
+    for port, ref in ports:
+        ends_of_new.setdefault(ref[1], []).append("port:" + port)
+        port_points["port:" + port] = middle(net_points(("old", port)))
     fixed_points = {}
     neighbours = {}
     for name, pins in pins_of.items():
@@ -487,6 +532,8 @@ def main():
                         continue
                     if other in places:
                         fixed_points[name].append(places[other])
+                    elif other in port_points:
+                        fixed_points[name].append(port_points[other])
                     else:
                         neighbours[name].append(other)
     for _ in range(20):
@@ -518,7 +565,8 @@ def main():
         for pin, ref in cells[cell_name]["pins"].items():
             cells[cell_name]["pins"][pin] = choose(ref, targets[cell_name])
     for name, flop in flops.items():
-        flop["D"] = choose(flop["D"], targets[name])
+        for pin in flop["inputs"]:
+            flop[pin] = choose(flop[pin], targets[name])
     edits = [(instance, pin, choose(ref, places[instance])) for instance, pin, ref in edits]
 
     # Clock each new flop from the leaf net of the nearest old flop under the same gate or port
@@ -546,6 +594,8 @@ def main():
             positions[flop_name] = (chain, index)
     inserted = {}
     for name in sorted(flops):
+        if not flops[name]["scan"]:
+            continue
         best = None
         for flop_name, (chain, index) in positions.items():
             if index == len(chains[chain]) - 1 or flop_name not in places:
@@ -580,7 +630,7 @@ def main():
             if ref[0] == "old":
                 loads.setdefault(ref[1], []).append((cell_name, pin))
     for name, flop in flops.items():
-        for pin in ("D", "CLK", "SE", "SI"):
+        for pin in flop["inputs"] + ["CLK"] + (["SE", "SI"] if flop["scan"] else []):
             ref = flop[pin] if isinstance(flop[pin], tuple) else ("old", flop[pin])
             if ref[0] == "old":
                 loads.setdefault(ref[1], []).append((name, pin))
@@ -633,6 +683,12 @@ def main():
         out.write("# Registers added\n")
         for name in sorted(flops):
             flop = flops[name]
+            if not flop["scan"]:
+                pins = [("CLK", ("old", flop["CLK"])), ("QN", flop["QN"])] + [(pin, flop[pin]) for pin in flop["inputs"]]
+                out.write("patch_cell {%s} %s {%.0f %.0f} {%s}\n" % (
+                    database_name(name), flop["master"], targets[name][0], targets[name][1],
+                    " ".join("%s {%s}" % (pin, ref_text(ref)) for pin, ref in sorted(pins))))
+                continue
             out.write("patch_flop {%s} %s {%s} {%s} {%s} {%s} {%s} {%.0f %.0f}\n" % (
                 database_name(name), SCAN_FLOP, ref_text(flop["D"]), ref_text(flop["QN"]),
                 ref_text(("old", flop["CLK"])), ref_text(flop["SE"]), ref_text(flop["SI"]),
@@ -646,6 +702,10 @@ def main():
         out.write("\n# Registers with a new next state\n")
         for instance, pin, ref in edits:
             out.write("patch_connect {%s} %s {%s}\n" % (database_name(instance), pin, ref_text(ref)))
+        if ports:
+            out.write("\n# Outputs with a new driver\n")
+        for port, ref in ports:
+            out.write("patch_port {%s} {%s}\n" % (port, ref_text(ref)))
         out.write("\n# Scan chains through the new flops\n")
         for instance, pin, ref in scan_edits:
             out.write("patch_connect {%s} %s {%s}\n" % (database_name(instance), pin, ref_text(ref)))

@@ -120,6 +120,31 @@ proc patch_connect {name pin reference} {
   $iterm connect [patch_net $reference $x $y]
 }
 
+# Drive an output port from a new net
+# The port keeps its net and pin, so its place and name stay. The old driver and every other
+# load of that net move to a net of their own, which the patch's cells read as the old value.
+proc patch_port {port reference} {
+  global block
+  set net [$block findNet $port]
+  if {$net eq "NULL" || [$block findBTerm $port] eq "NULL"} {
+    error "flow: patch names a missing port $port"
+  }
+  if {[lindex $reference 0] ne "new"} {
+    error "flow: port $port must take a new net"
+  }
+  set source [patch_net $reference 0 0]
+  set old_net [odb::dbNet_create $block eco1_${port}_old]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $old_net
+  }
+  foreach iterm [$source getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbNet_destroy $source
+}
+
 set patch_removed 0
 proc patch_remove {name} {
   global block patch_removed

@@ -47,7 +47,7 @@ reason = "four-phase handshake between the APB and core sides of the register bl
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset.stage2_q"]
-reason = "the core reset, already synchronised to core_clk, reaches the APB side only through that side's own synchroniser, which ends an access left waiting across a core reset"
+reason = "the core reset, already synchronised to core_clk, reaches the APB side only through that side's own synchronisers: the two-flop sync_bit, which ends an access left waiting across a core reset, and the reset synchroniser core_reset_stage and core_running_now, which it clears at once and which gives apb_pslverr to a core register access that ends during the reset"
 
 [[crossing]]
 scheme = "qualified"
