@@ -702,11 +702,11 @@ judged by the placement keep, and the merge stage counts the refill apart. The g
      - 0
      - No cell of release 1.0 moves
    * - ``cells_added``
-     - at most 1,040
-     - Twice the cells that the patch and its repairs add, as the figure counts them (520: 471 copied or override cells, 15 flip-flops, 18 repair buffers, and the 16 renamed flip-flops under their new names)
+     - at most 1,120
+     - Twice the cells that the patch and its repairs add, as the figure counts them (560: 508 copied or override cells, 17 flip-flops, 19 repair buffers, and the 16 renamed flip-flops under their new names)
    * - ``nets_rerouted``
-     - at most 3,194
-     - Twice the nets that the patch touches (1,597)
+     - at most 3,504
+     - Twice the nets that the patch touches (1,752)
 
 Release
 ~~~~~~~

@@ -105,11 +105,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1040
+max = 1120
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3194
+max = 3504
 
 # Release faults: each own check on a bad input planted in the copy's built views of the ECO
 # level (or in the floorplan report and constraints, which the ECO shares with release 1.0)
