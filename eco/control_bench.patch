@@ -167,7 +167,7 @@ diff -ruN a/tb/xcopy_tb_board.sv b/tb/xcopy_tb_board.sv
 diff -ruN a/tb/xcopy_tb_control.sv b/tb/xcopy_tb_control.sv
 --- a/tb/xcopy_tb_control.sv
 +++ b/tb/xcopy_tb_control.sv
-@@ -0,0 +1,512 @@
+@@ -0,0 +1,640 @@
 +// Copy engine tests: the CONTROL register
 +`timescale 1ns/1ps
 +
@@ -599,6 +599,133 @@ diff -ruN a/tb/xcopy_tb_control.sv b/tb/xcopy_tb_control.sv
 +    set_control(0);
 +  endtask
 +
++  // One access with core_rst_n falling a set time after rising apb_clk edge 3, edge 0 being the one after
++  // which apb_psel rises. Gives the edges after which the reset fell and at which the access ended.
++  task automatic access_at_reset(input bit write, input logic [11:0] addr, input logic [31:0] value,
++                                 input real offset, output logic [31:0] data, output bit err,
++                                 output bit ended_first, output int fall_edge, output int end_edge);
++    int count;
++    int fell;
++    realtime fall_time;
++    realtime end_time;
++    count = 0;
++    fork
++      xcopy_tb.u_apb.access(write, addr, value, data, err);
++      begin
++        @(posedge xcopy_tb.apb_psel);
++        fork
++          begin
++            repeat (3) @(posedge xcopy_tb.apb_clk);
++            #(offset);
++            fell = count;
++            fall_time = $realtime;
++            xcopy_tb.core_down();
++            #(50.0);
++            xcopy_tb.core_rst_n = 1;
++          end
++          begin
++            do begin
++              @(posedge xcopy_tb.apb_clk);
++              count++;
++            end while (!(xcopy_tb.apb_penable && xcopy_tb.apb_pready) && count < 60);
++            end_time = $realtime;
++          end
++        join
++      end
++    join
++    fall_edge = fell;
++    end_edge = count;
++    ended_first = end_time < fall_time;
++  endtask
++
++  // Core register writes and reads with a core reset of the minimum length falling in 1 ns steps from edge 3
++  // of the access to just past its end at edge 6. The steps are shorter than a core cycle, so the reset meets
++  // the handshake in each of its states, and the last points check accesses that ended before the reset.
++  task automatic late_core_resets();
++    logic [11:0] addresses[3] = '{REG_CONTROL, REG_COPY_LIMIT, REG_TABLE + 12'h58};
++    logic [31:0] held[3] = '{32'h2, 32'h1234, 32'hA5A5_0001};
++    logic [31:0] written[3] = '{32'h1, 32'h0777, 32'h5A5A_0002};
++    logic [31:0] cleared[3] = '{32'h0, 32'h00FF, 32'h0};
++    string directions[2] = '{"read", "write"};
++    int steps = 34;
++    int accesses;
++    int refused_all;
++    int completed_all;
++    int missed_all;
++    board.say("core register accesses with the core reset falling in their last three APB cycles");
++    accesses = 0;
++    refused_all = 0;
++    completed_all = 0;
++    missed_all = 0;
++    foreach (addresses[r])
++      for (int write = 1; write >= 0; write--) begin
++        string kind;
++        int refused;
++        int completed;
++        int missed;
++        int first_end;
++        kind = $sformatf("%s of %03h", directions[write], addresses[r]);
++        refused = 0;
++        completed = 0;
++        missed = 0;
++        first_end = -1;
++        for (int step = 0; step < steps; step++) begin
++          real offset;
++          string what;
++          logic [31:0] data;
++          bit err;
++          bit ended_first;
++          int fall_edge;
++          int end_edge;
++          int errors;
++          offset = 0.5 + step;
++          what = $sformatf("%s with core_rst_n falling %0.1f ns after edge 3", kind, offset);
++          xcopy_tb.u_apb.write(addresses[r], held[r]);
++          errors = board.errors;
++          access_at_reset(write, addresses[r], written[r], offset, data, err, ended_first, fall_edge, end_edge);
++          accesses++;
++
++          // judge the access against the moment the reset fell
++          if (ended_first) begin
++            completed++;
++            if (first_end < 0)
++              first_end = end_edge;
++            if (end_edge < 6)
++              board.fail($sformatf("bench: %s: the access ended at edge %0d, so the sweep began more than three cycles before its end",
++                                   what, end_edge));
++            if (err)
++              board.fail($sformatf("%s: ended at edge %0d, before the reset, with pslverr", what, end_edge));
++            else if (!write && data != held[r])
++              board.fail($sformatf("%s: ended at edge %0d, before the reset, reading %08h where the register held %08h",
++                                   what, end_edge, data, held[r]));
++          end else if (!err) begin
++            board.fail($sformatf("%s: ended at edge %0d without pslverr, the reset having fallen after edge %0d%s",
++                                 what, end_edge, fall_edge, write ? "" : $sformatf(" (read %08h)", data)));
++          end else begin
++            refused++;
++            if (end_edge > fall_edge + 4)
++              board.fail($sformatf("%s: pslverr at edge %0d, %0d edges after the reset fell", what, end_edge,
++                                   end_edge - fall_edge));
++          end
++
++          // the reset leaves the register at its reset value
++          xcopy_tb.wait_core_up();
++          xcopy_tb.u_apb.expect_reg(addresses[r], cleared[r]);
++          if (board.errors != errors)
++            missed++;
++        end
++        board.say($sformatf("%s: %0d accesses, %0d refused with pslverr, %0d ended before the reset (first at edge %0d), %0d missed",
++                            kind, steps, refused, completed, first_end, missed));
++        if (completed == 0 || completed == steps)
++          board.fail($sformatf("bench: the resets did not sweep across the end of the %s", kind));
++        refused_all += refused;
++        completed_all += completed;
++        missed_all += missed;
++      end
++    board.say($sformatf("%0d accesses across a core reset: %0d refused with pslverr, %0d ended before it, %0d missed",
++                        accesses, refused_all, completed_all, missed_all));
++  endtask
++
 +  // CONTROL accesses during an APB reset and in the first cycles after it; the core keeps the value
 +  task automatic apb_reset_edges();
 +    logic [31:0] data;
@@ -673,6 +800,7 @@ diff -ruN a/tb/xcopy_tb_control.sv b/tb/xcopy_tb_control.sv
 +    random_writes(6);
 +    xcopy_tb.check_idle_counters();
 +    core_reset_edges();
++    late_core_resets();
 +    apb_reset_edges();
 +    xcopy_tb.standard_table();
 +    sustained();
