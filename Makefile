@@ -23,6 +23,7 @@ model:
 include flow/flow.mk
 include scripts/checks.mk
 include eco/eco1.mk
+include scripts/macro_timing.mk
 
 # constraints and taps on the globally placed design
 early: build/flow/4_1_global.odb
