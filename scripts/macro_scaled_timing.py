@@ -408,7 +408,8 @@ def table_lines(results):
                 columns.append((mode, corner, check, view))
                 head.append(f"{mode}_{check}_{corner}_{view}")
     lines = [" ".join(head)]
-    for (master, kind), values in sorted(rows.items(), key=lambda item: (item[0][0] == "design", item[0])):
+    order = ("read", "address", "data", "enables", "all")
+    for (master, kind), values in sorted(rows.items(), key=lambda item: (item[0][0] == "design", item[0][0], order.index(item[0][1]))):
         lines.append(" ".join([master, kind] + [values.get(column, "-") for column in columns]))
     return lines
 
