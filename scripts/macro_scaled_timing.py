@@ -358,6 +358,11 @@ def judge_session(run, report, view_values, derate, check):
             checks = [value for kind, value in path["checks"] if kind == check]
             if len(checks) != 1 or abs(abs(checks[0]) - values[check]) > 0.015:
                 raise Failed(f"{report}: {instance} {group} library {check} time {checks}, the view gives {values[check]:.2f} ps")
+    # Hold the whole design's worst path to the timer's own worst slack
+    stated = [parts for parts in facts.get("worst", []) if len(parts) == 2]
+    design = worst.get(("design", "all", "all"))
+    if len(stated) != 1 or design is None or abs(float(stated[0][1]) - design["slack"]) > 0.015:
+        raise Failed(f"{report}: the worst slack line {stated} does not match the design's worst path")
     expected_groups = {(instance, master, group) for instance, master in macros.items() for group in GROUPS}
     missing = expected_groups - set(worst)
     if missing:
