@@ -93,9 +93,11 @@ $(ECO_FLOW)/scan_chains.txt: eco/control_scan_chains.txt
 	cp $< $@
 
 # Extraction, threshold swaps and final views by release 1.0's own scripts, in the ECO's folder,
-# with the ECO's hold swaps (eco/eco1_hold.tcl) after the FF check and the FF check again after them
+# with the ECO's hold swaps (eco/eco1_hold.tcl) after the FF check, the swaps on the macro paths
+# timed with the macro views scaled to SS (eco/eco1_macro_swap.tcl), and the FF check again
 $(ECO_FLOW)/eco.inputs: $(ECO_FLOW)/7_routed.odb $(SDC_FILES) flow/eco.tcl flow/eco_swap.tcl flow/eco_check.tcl \
-  eco/eco1_hold.tcl flow/settings_eco.tcl $(FLOW_SETTINGS) $(LATE_SETTINGS)
+  eco/eco1_hold.tcl eco/eco1_macro_swap.tcl scripts/macro_scaled_timing.py scripts/checklib.py \
+  flow/settings_eco.tcl $(FLOW_SETTINGS) $(LATE_SETTINGS)
 $(ECO_FLOW)/finish.inputs: $(ECO_FLOW)/7_1_eco.odb $(SDC_FILES) flow/finish.tcl $(FLOW_SETTINGS) $(LATE_SETTINGS)
 $(ECO_FLOW)/gds.inputs: $(ECO_FLOW)/final.def $(KIT_VIEWS) $(GDS_CELLS)
 
@@ -105,6 +107,9 @@ $(ECO_FLOW)/7_1_eco.odb: $(ECO_FLOW)/eco.inputs
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_LOGS)/eco_swap.log flow/eco_swap.tcl
 	$(ECO_ENV) ECO_CHECK_CORNER=FF $(OPENROAD) -log $(ECO_LOGS)/eco_check_FF.log flow/eco_check.tcl
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_LOGS)/eco1_hold.log eco/eco1_hold.tcl
+	$(FLOW_PYTHON) scripts/macro_scaled_timing.py --views-only --out $(ECO_FLOW)/scaled_views
+	$(ECO_ENV) ECO_SCALED_VIEWS=$(abspath $(ECO_FLOW)/scaled_views/liberty) $(OPENROAD) \
+	  -log $(ECO_LOGS)/eco1_macro_swap.log eco/eco1_macro_swap.tcl
 	$(ECO_ENV) ECO_CHECK_CORNER=FF $(OPENROAD) -log $(ECO_LOGS)/eco_check_FF_2.log flow/eco_check.tcl
 	$(ECO_ENV) ECO_CHECK_CORNER=SS $(OPENROAD) -log $(ECO_LOGS)/eco_check_SS.log flow/eco_check.tcl
 

@@ -421,7 +421,7 @@ def table_lines(results):
 
 def main(run):
     parser = argparse.ArgumentParser(description="Time the SRAM macro paths with the macro views scaled like the kit's cells")
-    parser.add_argument("--odb", required=True, type=Path)
+    parser.add_argument("--odb", type=Path)
     parser.add_argument("--spef", type=Path, help="the routed extraction; without it, placement estimates (trial runs only)")
     parser.add_argument("--kit-dir", type=Path, help="the kit views with set_rc.tcl, for placement estimates")
     parser.add_argument("--out", required=True, type=Path)
@@ -430,8 +430,20 @@ def main(run):
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--level", default="xcopy_engine")
     parser.add_argument("--read-only", action="store_true", help="read the reports of an earlier run in --out again")
+    parser.add_argument("--views-only", action="store_true", help="write the ratios and the scaled views, and time nothing")
     options = parser.parse_args()
     started = time.time()
+    if options.views_only:
+        work = options.out.resolve()
+        (work / "liberty").mkdir(parents=True, exist_ok=True)
+        ratios, by_key, cell_count = measure_ratios(run)
+        chosen = write_ratios(run, work / "ratios.txt", ratios, by_key, cell_count)
+        for corner, *_ in CORNER_CHECKS:
+            for master in checklib.MACRO_MASTERS:
+                scale_library(run, master, corner, chosen[corner], work / "liberty" / f"{master}_{corner}_scaled.lib")
+        return 0
+    if options.odb is None:
+        raise Failed("--odb is needed unless --views-only")
     options.odb = checklib.need_file(run, options.odb, "database").resolve()
     if options.spef:
         options.spef = checklib.need_file(run, options.spef, "extraction").resolve()
