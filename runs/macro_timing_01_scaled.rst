@@ -8,9 +8,9 @@ only (``tt_1.0_25.0``, 0.7 V, 25 C): the read of every master is a flat
 50 ps, at every corner. The constraints give the macro arcs a late derate of
 1.10 and an early one of 0.90 (``common.sdc``), so sign-off's SS setup and FF
 hold figures of the macro paths rest on the typical view with 10 % either
-way. This run times the macro paths of release 1.0's routed layout again with
-the macro views scaled the way the kit's own cells move between corners, and
-with the kit's views beside them.
+way. This run times the macro paths of release 1.0's and the ECO level's
+routed layouts again with the macro views scaled the way the kit's own cells
+move between corners, and with the kit's views beside them.
 
 Method
 ------
@@ -249,10 +249,11 @@ scaled view makes 88.6 ps longer; the slower ``rd_out`` slew costs another
 0.5 ps. It misses at any SS ratio above about 1.17 (40.7 ps over 241 ps a
 unit of ratio), and the 5 % point of the kit's ratios is 1.23. At the 95 %
 point (1.555) it would read about -93 ps: that is arithmetic on this run, not
-a session. Nothing was changed in this run. A fix would take the zero test
-out of the read cycle, for example by registering ``walk_expire`` and
-counting one cycle later, or by keeping a timer-zero bit beside the row that
-the walker writes back.
+a session. Nothing was changed in this run. Release 1.0's layout keeps the
+miss; the ECO level's stage swaps cells of the macro paths to SLVT against the
+scaled views, which puts this path at +143.7 ps (next section). A fix in the
+logic would take the zero test out of the read cycle, for example by
+registering ``walk_expire`` and counting one cycle later.
 
 No path misses hold at FF with the scaled views; the worst macro hold is
 the kit view's +20.2 ps above.
@@ -274,9 +275,88 @@ the kit view's +20.2 ps above.
 ECO level
 ---------
 
-Not run: the ECO level's routed database (``build/eco1/flow/final.odb``)
-did not exist when this record was written. ``make eco1-macro-timing`` runs
-the same script on it.
+The ECO level's ``final.odb`` and ``final.spef`` from the main build, timed
+by ``make eco1-macro-timing`` with those files named in
+``ECO1_MACRO_TIMING_ODB`` and ``ECO1_MACRO_TIMING_SPEF`` (eight sessions of
+197 to 212 s, 821 s in all; 139 drivers without parasitics). Its ECO stage
+had already swapped cells of the macro paths to SLVT against the scaled SS
+views; its log reads:
+
+.. code-block:: text
+
+   flow: before swaps, setup WNS -49.8 ps, TNS -1376.2 ps at SS with the scaled macro views
+   flow: after round 1, 110 swaps, setup WNS 2.8 ps, TNS 0.0 ps at SS with the scaled macro views
+
+Worst slack in ps, kit's view / scaled view, where the ECO level differs
+from release 1.0 by 0.3 ps or more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - Paths
+     - func setup, SS
+     - func hold, FF
+     - shift setup, SS
+     - shift hold, FF
+   * - ``fakeram7_64x256``
+     - reads
+     - +232.8 / +143.7
+     - +162.5 / +118.1
+     - +9,121.8 / +9,032.7
+     - +168.9 / +135.8
+   * - 
+     - data
+     - +49.0 / +30.5
+     - +25.6 / +36.8
+     - +8,938.0 / +8,919.5
+     - +29.9 / +41.1
+   * - 
+     - enables
+     - +302.5 / +202.8
+     - +34.7 / +45.9
+     - +9,191.5 / +9,091.8
+     - +34.7 / +45.9
+   * - ``fakeram_256x128``
+     - address
+     - +719.2 / +700.7
+     - +19.9 / +31.1
+     - +9,608.2 / +9,589.7
+     - +19.9 / +31.1
+   * - 
+     - data
+     - +594.2 / +575.7
+     - +21.6 / +32.8
+     - +9,483.2 / +9,464.7
+     - +21.6 / +32.8
+   * - Whole design
+     - every path
+     - +2.8 / +2.8
+     - +2.8 / +2.8
+     - +1,222.6 / +1,222.6
+     - +3.3 / +3.3
+
+No macro path misses with the scaled views. The token table's read into
+``tokens_valid`` now reads +143.7 ps (+232.8 ps with the kit's view), and the
+worst macro path at SS is the token table's write data from
+``list_state[2]``, +30.5 ps:
+
+.. code-block:: text
+
+   Startpoint: u_token_table.list_state[2]$_SDFFE_PN0P_
+   Endpoint: u_token_table.u_token_rows.u_macro
+                    70.27    3.90 1263.65 v u_token_table.u_token_rows.u_macro/wd_in[54] (fakeram7_64x256)
+                    20.05    2.31 1367.80 ^ u_token_table.u_token_rows.u_macro/clk (fakeram7_64x256)
+                           -68.48 1294.16   library setup time
+                                    30.50   slack (MET)
+
+The whole design's worst setup at SS, +2.8 ps, lies off the macros
+(``u_apb_regs.g_target[1].entry[27]`` to
+``u_desc_parser.g_target[1].target_q[19]``) and is the same with either
+view; the worst hold at FF, +2.8 ps, is the register path of release 1.0
+(``g_group[5].g_entry[5].fields[35]``). The worst macro hold is again the
+address of ``bank1_low``, +19.9 ps with the kit's view and +31.1 ps scaled.
+No sign-off run of this ECO database was there to compare with.
 
 Checks and what was left out
 ----------------------------

@@ -56,3 +56,5 @@ eco1_05_clean_checkout (release 1.0),make signoff in a clean checkout of 236e5d7
 eco1_05_clean_checkout (ECO),same invocation: route rounds 620/0/0 violations as eco1_04; databases equal; SIGNOFF PASS 30 passed,16.5,0.0,3.2,n/a,0,14230.7
 macro_timing_01_scaled (kit view),release 1.0's final layout timed again with the kit's fakeram views and the SDC's 1.10/0.90 (func; setup at SS and hold at FF each alone),14.0,n/a,2.4,n/a,n/a,n/a
 macro_timing_01_scaled (scaled view),the same with the fakeram views scaled by the kit's INV/BUF ratios SS/TT 1.3696 and FF/TT 0.7754 (an estimate; the token table's read into tokens_valid misses),-48.5,n/a,2.4,n/a,n/a,n/a
+macro_timing_01_scaled (ECO; kit view),the ECO level's final layout of the main build (its ECO stage with 110 SLVT swaps on the macro paths) timed with the kit's fakeram views (func; setup at SS and hold at FF each alone),2.8,n/a,2.8,n/a,n/a,n/a
+macro_timing_01_scaled (ECO; scaled view),the same with the scaled fakeram views (an estimate; no macro path misses; worst macro path +30.5 ps),2.8,n/a,2.8,n/a,n/a,n/a
