@@ -30,7 +30,7 @@ class Failed(Exception):
 
 
 class Run:
-    """Progress lines and failures, in the shape that checklib's helpers expect."""
+    """Progress lines and failures, in the shape that checklib.need_file and run_tool expect."""
 
     name = "macro_scaled_timing"
 
