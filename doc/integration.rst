@@ -818,12 +818,27 @@ corner, so an extraction for each timing corner would give the same file
 three times. The corners differ only in the cell and macro libraries that
 you read with it.
 
+The kit's SRAM macro views are characterized at one typical point only, and
+the flow and sign-off read the same view at SS, TT and FF, with the
+constraints' derate of 1.10 late and 0.90 early on the macro arcs. The setup
+figures at SS and hold figures at FF of the macro paths are therefore
+estimates. Timed with the macro delay, transition and check tables scaled by
+the kit's own INV and BUF ratios (1.37 from TT to SS, 0.78 from TT to FF),
+release 1.0 misses setup at SS by 48.5 ps on the token table's read into the
+count of valid tokens (+40.7 ps with the kit's view) and meets hold at FF by
+2.4 ps (run ``macro_timing_01``). Release 1.1's ECO stage swaps the cells of
+the paths that miss with the scaled views to SLVT, and reads +30.5 ps at SS
+with the scaled views on its worst macro path, the token table's write data
+(+49.0 ps with the kit's view), with no macro path missing (run
+``macro_timing_01``).
+
 Timing the block in a parent
 ----------------------------
 
 Time the block flat for sign-off: read ``final.v`` with the parent's netlist
 and ``final.spef`` for its instance. The block meets setup at SS by 14.0 ps
-and hold at FF by 2.4 ps in its own sign-off (route 9), so it leaves little
+and hold at FF by 2.4 ps in its own sign-off (route 9, estimates for the
+macro paths, see Parasitics), so it leaves little
 margin for the differences that flat timing in a parent brings. The flow's
 ``final.spef`` and sign-off's extraction are equal net for net; the port
 budgets, though, depend on the register nearest the mean clock arrival, and

@@ -58,3 +58,5 @@ macro_timing_01_scaled (kit view),release 1.0's final layout timed again with th
 macro_timing_01_scaled (scaled view),the same with the fakeram views scaled by the kit's INV/BUF ratios SS/TT 1.3696 and FF/TT 0.7754 (an estimate; the token table's read into tokens_valid misses),-48.5,n/a,2.4,n/a,n/a,n/a
 macro_timing_01_scaled (ECO; kit view),the ECO level's final layout of the main build (its ECO stage with 110 SLVT swaps on the macro paths) timed with the kit's fakeram views (func; setup at SS and hold at FF each alone),2.8,n/a,2.8,n/a,n/a,n/a
 macro_timing_01_scaled (ECO; scaled view),the same with the scaled fakeram views (an estimate; no macro path misses; worst macro path +30.5 ps),2.8,n/a,2.8,n/a,n/a,n/a
+eco1_06_core_reset_error (ECO stage),both changes on release 1.0 rebuilt: route clean after 4 rounds (478/0/0/0 violations); 110 SLVT swaps on the macro paths with the scaled SS views (-49.8 to +2.8 ps),2.8,0.0,2.8,n/a,0,n/a
+eco1_06_core_reset_error (sign-off),signoff run of xcopy_engine_eco1: SIGNOFF FAIL 29 passed; failed electrical port_buffers on apb_pslverr (pending),2.8,0.0,2.8,n/a,0,14228.8

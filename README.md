@@ -51,48 +51,59 @@ GDS and the ECO from it, with both levels' hand-off views and own checks
 29 passed` and `SIGNOFF PASS xcopy_engine_eco1: 30 passed` (frozen: cells
 added 520, moved 0, nets rerouted 2,278), `runs/signoff.csv` unchanged. Every
 compared database of both levels equals the signed-off ones byte for byte
-(`runs/eco1_05_clean_checkout.rst`).
+(`runs/eco1_05_clean_checkout.rst`). That ECO carried the CONTROL register
+alone.
 
-**Release 1.1 is not made.** `make release RELEASE_SIDE_BY_SIDE=1` at
+**Release 1.1 is not made.** The ECO level with both changes is not signed
+off (below). Before that, `make release RELEASE_SIDE_BY_SIDE=1` at
 `ae5a256`, run beside that build, failed: the kernel's out-of-memory killer
 ended the ECO level's release run and a routing tool of release 1.0's
 (`SIGNOFF FAIL xcopy_engine: 30 passed; failed: routing`, the failed item a
 tool ended by signal 9; `runs/release_1_1.rst`).
 
-**The ECO level (release 1.1's layout) is signed off.** Release 1.1
-is release 1.0 plus one functional ECO, the CONTROL register at 01Ch (Force
-Unit Access and Limited Retry in dword 12 of the drive commands;
-`doc/interface.rst`, Registers and Drive commands; plan, First functional
-ECO). The RTL, bench and model changes are patches in `eco/`, which pass the
-bench on the patched copy. The gate-level patch is proved by SAT choice by
-choice and by sign-off's `equiv` and `rtl`. The ECO's layout is release 1.0's
-database with 520 cells added by sign-off's count and none moved: the touched
-nets are routed in rounds with every other net held by its wires, marked
-FIXED, which ended clean after three rounds (2,300 nets routed; sign-off
-counts 2,278 rerouted). On the tree of `c299f58`, `make
-signoff-xcopy_engine_eco1 THREADS=12 ROUTE_THREADS=12` built the ECO's final
-views, GDS and hand-off views and ran its own checks (all pass); its
-sign-off run failed only on the 26 pending rows of the checks that now pass
-("nothing fails under the pending row"). With those rows removed, `signoff
-run signoff/xcopy_engine_eco1.toml -j 6 --record` (its own `--out`) on the
-same build ended `SIGNOFF PASS xcopy_engine_eco1: 30 passed; not applicable:
-antenna, levels, faults, record`, with `frozen` passing and the pending
-list empty (`runs/eco1_04_fixed_hold.rst`). `make release` of both levels (release 1.1)
-was not run. Release 1.0 stays buildable and signed off, unchanged.
+**Release 1.1 (the ECO level) carries two changes.** Release 1.1 is release
+1.0 plus one functional ECO with two changes (plan, First functional ECO):
+the CONTROL register at 01Ch (Force Unit Access and Limited Retry in dword 12
+of the drive commands; `doc/interface.rst`, Registers and Drive commands),
+and the error of a core register access that ends while the core is in reset
+(`doc/interface.rst`, Resets). Release 1.0 keeps that fault: an access that
+the core performed just before a core reset can end without `apb_pslverr`
+while the core is already in reset. The RTL, bench and model changes are
+patches in `eco/`, and the gate-level patch is proved by SAT choice by choice
+and by sign-off's `equiv` and `rtl`. The ECO's layout is release 1.0's
+database with the patch placed in its gaps and none of its cells moved; the
+touched nets are routed in rounds with every other net held by its FIXED
+wires. The ECO stage also swaps to SLVT the cells of the macro paths that
+miss setup at SS when the SRAM views are scaled like the kit's cells (see
+the targets below). On the tree of `360c1ba`, with release 1.0 rebuilt
+from synthesis to GDS in an empty build folder, `make eco1 THREADS=8
+ROUTE_THREADS=12` laid the ECO out: 560 cells added by sign-off's count, none
+moved, the route clean after four rounds. Its sign-off run failed one item
+only, `electrical` `port_buffers`: `apb_pslverr` is driven by the patch's
+OAI21 with no buffer in between. That item stands in `signoff/pending`, so
+**the ECO level is not signed off** (`runs/eco1_06_core_reset_error.rst`).
 
-## Release 1.1: the CONTROL register ECO
+The CONTROL register alone was laid out and signed off at `c299f58`
+(`runs/eco1_04_fixed_hold.rst`) and again from a clean checkout of `236e5d7`
+(`runs/eco1_05_clean_checkout.rst`); its patch, frozen table and goals are
+those of commit `7b3c7d1`, where its scripts run as they were. Copies of its
+RTL patch, gate-level patch and frozen table stay in `eco/control_only/`,
+outside the build and CI.
 
-Bench figures are from `runs/eco1_01_control_register.rst` (patches of
-`1fed0a6`, unchanged since); the patch's figures from
-`runs/eco1_02_proved_patch.rst` (commits `8e30e7d` to `90c821e`); route,
-layout, timing, own-check and sign-off figures from
-`runs/eco1_04_fixed_hold.rst` (the route of `c299f58` and the sign-off run
-on that tree), on release 1.0's build folder.
+## Release 1.1: the ECO level's targets and results
+
+Bench figures of the CONTROL register are from
+`runs/eco1_01_control_register.rst`; the core reset sweep, the patch, route,
+layout, timing, own-check and sign-off figures are from
+`runs/eco1_06_core_reset_error.rst` (ECO of commit `360c1ba` on release
+1.0 rebuilt from an empty build folder); the scaled macro figures from
+`runs/macro_timing_01_scaled.rst` and that record.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
 | Bench on the patched copy | every run passes | 11 of 11 (release 1.0's ten and `control`) | sign-off `bench` |
 | CONTROL register, the two bits on each command kind, the sampling rule at the ports, accesses around each reset | as specified | met | bench run `control` |
+| Core register accesses with a core reset falling in their last three APB cycles | `apb_pslverr` on every access not ended | 180 of 180 refused, 24 ended before the reset without error (70 missed before the mend) | bench run `control` |
 | Staged copy rate with FUA and LR set | at least 30.0 B/cycle | 32.00 B/cycle | bench run `control` |
 | Segment to first command with FUA and LR set | at most 10 cycles | 6 cycles | bench run `control` |
 | Ports with CONTROL at 0 | as release 1.0, cycle for cycle | release 1.0's ten transcripts equal | bench on the patched copy |
@@ -101,15 +112,21 @@ on that tree), on release 1.0's build folder.
 | Patched netlist against the resynthesized patched RTL | equal | equal | sign-off `equiv` |
 | Patched netlist against the patched RTL | equal | equal | sign-off `rtl` |
 | `cells_moved` | 0 | 0 | sign-off `frozen` |
-| `cells_added` | at most 1,040 | 520 (the refill of 1,275 cells counted apart) | sign-off `frozen`, merge stage |
-| `nets_rerouted` | at most 3,194 | 2,278 (the route's rounds routed 2,300) | sign-off `frozen`, route stage |
-| Route of the touched nets | no violation, no marker of the router's checker | 0 route violations, 0 nets on new cells, 0 checker markers after round 3 | route stages, `eco/eco1_check_route.tcl` |
-| Setup at SS, hold at FF (func) | not negative | +16.5 ps (82 SLVT swaps; -9.7 ps before them), +3.2 ps | sign-off `slack` |
+| `cells_added` | at most 1,120 | 560 (508 copied cells, 17 flip-flops, 19 repair buffers and the 16 renamed flip-flops; the refill counted apart) | sign-off `frozen`, ECO stage |
+| `nets_rerouted` | at most 3,504 | 2,447 (the route's rounds routed 2,467) | sign-off `frozen`, route stage |
+| Route of the touched nets | no violation, no marker of the router's checker | 0 route violations, 0 nets on new cells, 0 checker markers after round 4 (2,467 nets routed) | route stages, `eco/eco1_check_route.tcl` |
+| Setup at SS, hold at FF (func) | not negative | +2.8 ps with the kit's views (0 swaps by release 1.0's swap stage), +2.8 ps (estimates for the macro paths) | sign-off `slack` |
+| Slew, capacitance, buffer at every port | Liberty limits; no port on logic | Liberty limits met; `port_buffers` fails: `apb_pslverr` is driven by the patch's OAI21 with no buffer (pending) | sign-off `electrical` |
+| Setup at SS with the macro views scaled to SS (estimate) | not negative | -49.8 ps before the ECO stage's 110 SLVT swaps on the macro paths, +2.8 ps after them (stage); worst macro path +30.5 ps, nothing misses hold at FF (run `macro_timing_01`) | `make eco1-macro-timing` |
 | IR drop | release 1.0's limit | 2.60 % (16.4 mV) | sign-off `ir` |
-| DRC, LVS, routing | no marker, no open or short | 0 violations, pass, pass | sign-off `drc`, `lvs`, `routing` |
-| Power | recorded | 72.46 mW | sign-off `power` |
-| Own checks (insertion, skew, SLVT share, upper layers, utilization, scan shift, four-state reset, clock slew, abstract) | release 1.0's targets | all pass: insertion 318.6 ps, skew 57.3 ps, SLVT 1.99 %, utilization 50.0 %, 8 chains shift | `make eco1-own-checks` |
-| Sign-off run of the ECO level | SIGNOFF PASS | SIGNOFF PASS, 30 passed (`frozen` included); pending list empty | `signoff run signoff/xcopy_engine_eco1.toml --record` |
+| DRC, LVS, routing | no marker, no open or short | 0 violations, pass, pass (0 router violations) | sign-off `drc`, `lvs`, `routing` |
+| Power | recorded | 72.45 mW | sign-off `power` |
+| Own checks (insertion, skew, SLVT share, upper layers, utilization, scan shift, four-state reset, clock slew, abstract) | release 1.0's targets | insertion 318.9 ps, skew 57.6 ps, SLVT 2.02 %, utilization 50.0 %, four-state reset, upper layers and abstract pass; the scan shift simulation had not ended when these figures were written | `make eco1-own-checks` |
+| Sign-off run of the ECO level | SIGNOFF PASS | `SIGNOFF FAIL xcopy_engine_eco1: 29 passed; failed: electrical` (its `port_buffers` item alone, now in `signoff/pending`); `frozen`, `equiv`, `rtl`, `slack`, `drc`, `lvs`, `routing`, `ir` pass | `signoff run signoff/xcopy_engine_eco1.toml --record` |
+
+The setup figures at SS and the hold figures at FF of the macro paths rest on
+the kit's typical SRAM views with the constraints' 10 % either way, and are
+estimates (`doc/integration.rst`, Parasitics).
 
 ## Release 1.0: targets and results
 
@@ -122,8 +139,8 @@ records and documents, and no RTL, constraint or flow stage up to GDS.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Setup, func and shift, SS/TT/FF | slack >= 0 | met; worst +14.0 ps at SS in func, +141.0 ps at TT, +191.5 ps at FF; shift +1,231 ps at SS | sign-off `slack` |
-| Hold, func and shift | slack >= 0 | met; worst +2.4 ps at FF, +12.5 ps at SS, +10.3 ps at TT | sign-off `slack` |
+| Setup, func and shift, SS/TT/FF | slack >= 0 | met with the kit's macro views; worst +14.0 ps at SS in func (an estimate: with the macro views scaled to SS, -48.5 ps on the token table's read into the valid-token count, run `macro_timing_01`), +141.0 ps at TT, +191.5 ps at FF; shift +1,231 ps at SS | sign-off `slack` |
+| Hold, func and shift | slack >= 0 | met; worst +2.4 ps at FF (an estimate: +2.4 ps with the macro views scaled to FF, worst macro path +20.2 ps with the kit's view), +12.5 ps at SS, +10.3 ps at TT | sign-off `slack` |
 | Slew, capacitance | Liberty limits | met; 0 pins over at every corner, worst slew 0.3018 ns at SS, 0.2675 ns at TT, 0.2584 ns at FF; capacitance worst 9.9 fF against 23.04 fF | sign-off `electrical` |
 | Clock slew at TT | at most 60 ps | 40.0 ps at TT over 16,615 clock pins | sign-off `clocks` |
 | Port register skew | at most 55.6 ps (core_clk) | 22.1 ps at SS over 2,359 port registers | sign-off `clocks` |
@@ -211,14 +228,24 @@ Closed:
 - The project's own checks all pass on the final layout, and each was shown
   failing on a bad input (`make own-checks-selftest`).
 
-- The CONTROL register ECO's level `xcopy_engine_eco1` (release 1.1's
-  layout): route clean after three rounds with the untouched nets held by
-  FIXED wiring, own checks all pass, and its sign-off run ended SIGNOFF PASS
-  with nothing pending (`runs/eco1_04_fixed_hold.rst`, tree of `c299f58`).
+- The ECO level `xcopy_engine_eco1` with the CONTROL register alone: route
+  clean after three rounds with the untouched nets held by FIXED wiring, own
+  checks all pass, and its sign-off run ended SIGNOFF PASS with nothing
+  pending (`runs/eco1_04_fixed_hold.rst`, tree of `c299f58`).
 - One `make signoff` of both levels in a clean checkout of `236e5d7` ended
   SIGNOFF PASS for each, with every own check passing on both databases
   and both levels' databases equal to the signed-off ones
-  (`runs/eco1_05_clean_checkout.rst`).
+  (`runs/eco1_05_clean_checkout.rst`). That ECO carried the CONTROL register
+  alone.
+- The specification's rules on core register accesses around a core reset
+  (the design review's ECO-R1 and ECO-R2) and twenty smaller rules and gaps
+  are settled in `doc/interface.rst`.
+- The error of a core register access that ends while the core is in reset
+  is mended in release 1.1, with a bench sweep that fails on the RTL before
+  the mend (`runs/eco1_06_core_reset_error.rst`).
+- The SRAM macro paths are timed with the macro views scaled to SS and FF
+  (`make macro-timing`, `make eco1-macro-timing`,
+  `runs/macro_timing_01_scaled.rst`).
 
 Open and weaknesses:
 
@@ -275,12 +302,18 @@ Open and weaknesses:
   die, and the own check `abstract` fails on the old abstract and passes on
   the new one; a rebuild of release 1.0 at this commit writes the corrected
   abstract.
-- Release 1.1 is not made: `make release` at `ae5a256` failed for memory
-  (the kernel ended the ECO's release run and one routing tool of release
-  1.0's run, beside the clean-checkout build; `runs/release_1_1.rst`). It
-  needs one `make release` on a machine with nothing else running. The ECO
-  level's eight release faults passed as non-release faults (8 of 8) but
-  have not run in a release run.
+- The ECO level is not signed off: its sign-off run fails `electrical`
+  (`port_buffers`) on `apb_pslverr`, which the patch's OAI21 drives with no
+  buffer between, because `patch_port` moved release 1.0's output buffer onto
+  the old value's net. The row stands in `signoff/pending`. The mend is for
+  `eco/control_patch.py` to feed that buffer's input instead of the port,
+  which changes the patch and needs the ECO laid out and signed off again
+  (about three hours with the route rounds).
+- Release 1.1 is not made: it needs the ECO level signed off, then one `make
+  release` with nothing else running (`make release` at `ae5a256` failed for
+  memory beside a build, `runs/release_1_1.rst`). The ECO level's eight
+  release faults passed as non-release faults (8 of 8) but have not run in a
+  release run.
 - For that release the clone's copy of the build folder had the ECO's input
   stamp written anew (its list changed at `2a5cd7e`) and `7_routed.odb`
   marked current with `touch`, its inputs unchanged in content; the
@@ -302,11 +335,16 @@ Open and weaknesses:
   10 um square); the spread by a share of each bin's area moved few of them.
   A cap by count per bin (2 in 4 um) took that square to 47 in a trial, not
   routed.
-- The design review of the ECO raised two points on the specification that
-  hold for release 1.0 too (`doc/design_review.rst`, ECO-R1 and ECO-R2): the
-  error of an access cut by a core reset comes at the fourth `apb_clk` edge
-  where the text says within three cycles, and a core access in the first
-  cycle after the core leaves reset still ends with an error.
+- Release 1.0 keeps two faults that release 1.1 mends: a core register
+  access that the core performed just before a core reset can end without
+  `apb_pslverr` while the core is in reset, and with the SRAM views scaled
+  like the kit's cells its setup at SS reads -48.5 ps on the token table's
+  read into the valid-token count (an estimate; +14.0 ps with the kit's
+  typical view, run `macro_timing_01`). Release 1.0 is frozen, so neither
+  stands in `signoff/pending`, which holds sign-off's own misses.
+- The scaled SRAM views are the kit's typical views times one ratio a corner
+  (the median over the kit's INV and BUF tables), not a characterization;
+  TT, hold at SS and setup at FF were not timed with them.
 - In shift mode the hand-off models and constraints follow OpenSTA, which
   leaves registers behind a clock gate whose enable or test enable is held
   at 1 untimed; what that leaves out of the shift models was not examined.
@@ -325,7 +363,7 @@ Open and weaknesses:
 | `flow/` | Kit derivation, Yosys and OpenROAD scripts, one a stage, and `flow.mk` |
 | `scripts/` | Tool check, the floorplan check and the project's own sign-off checks (`scripts/checks.mk`) |
 | `signoff/` | Sign-off configurations of release 1.0 and the ECO level, the specification's locked limits, pending rows |
-| `eco/` | The CONTROL register ECO: RTL, bench and model patches, the gate-level patch script and its committed output, the ECO's stages and `eco1.mk` |
+| `eco/` | The ECO of release 1.1 (the CONTROL register and the core reset's error): RTL, bench and model patches, the gate-level patch script and its committed output, the ECO's stages and `eco1.mk` |
 | `doc/` | Plan, interface specification, integration notes, design review, protocol models |
 | `runs/` | Run table, run records and the layout picture |
 
@@ -358,6 +396,7 @@ for the rest.
 | `make release` | The same builds and own checks, then `signoff run --release` for each level one after the other, where nothing may be open; `RELEASE_SIDE_BY_SIDE=1` runs the two side by side once both builds are made (about 20 GB); `make release-xcopy_engine` for release 1.0 alone; `make eco1-own-check-NAME` runs one own check on the ECO's views |
 | `make eco1-src`, `make eco1-synth`, `make eco1-patch` | The patched copy under `build/eco1/src`, its synthesis by the frozen script, and the gate-level patch written again from the two netlists |
 | `make eco1`, `make eco1-handoff`, `make eco1-own-checks` | The ECO's layout in `build/eco1/flow` (patch and repair, route rounds with every untouched net held by its FIXED wires and two checks of the spliced layout, then release 1.0's extraction, swap and final view scripts with the ECO's hold step), its hand-off views and own checks (release 1.0's). `ECO_ROUTE_RESUME=N` goes on from route round N's outputs in place |
+| `make macro-timing`, `make eco1-macro-timing` | Each level's SRAM macro paths timed at SS (setup) and FF (hold) in both modes with the fakeram views scaled by the kit's INV/BUF corner ratios, beside the kit's views (`scripts/macro_scaled_timing.py`; estimates) |
 | `make eco1-bench` | `signoff run signoff/xcopy_engine_eco1.toml --only lock,design,bench,coverage,mutants` on the patched copy |
 | `make ci-flow` | The flow through global placement and `scripts/check_floorplan.py` |
 | `make early` | `signoff run --early` on the globally placed database |
