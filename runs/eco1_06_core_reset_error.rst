@@ -217,8 +217,9 @@ new flip-flops move; it is met.
 Own checks (``make eco1-own-checks``): insertion 318.9 ps and skew 57.6 ps at
 SS, SLVT 2.02 % of 103,057 cells, utilization 50.0 %, no shape above M7, the
 abstract covering the die, and no clock-path slew limit to measure.
-The four-state reset check passed (all 11 control outputs known). The scan
-shift simulation had not ended when this record was written.
+The four-state reset check passed (all 11 control outputs known), and the
+scan shift simulation passed (8 chains, 16,620 flops, longest 2,371), so every
+own check passes (``own exit 0``).
 
 What this does not show
 -----------------------

@@ -121,7 +121,7 @@ layout, timing, own-check and sign-off figures are from
 | IR drop | release 1.0's limit | 2.60 % (16.4 mV) | sign-off `ir` |
 | DRC, LVS, routing | no marker, no open or short | 0 violations, pass, pass (0 router violations) | sign-off `drc`, `lvs`, `routing` |
 | Power | recorded | 72.45 mW | sign-off `power` |
-| Own checks (insertion, skew, SLVT share, upper layers, utilization, scan shift, four-state reset, clock slew, abstract) | release 1.0's targets | insertion 318.9 ps, skew 57.6 ps, SLVT 2.02 %, utilization 50.0 %, four-state reset, upper layers and abstract pass; the scan shift simulation had not ended when these figures were written | `make eco1-own-checks` |
+| Own checks (insertion, skew, SLVT share, upper layers, utilization, scan shift, four-state reset, clock slew, abstract) | release 1.0's targets | insertion 318.9 ps, skew 57.6 ps, SLVT 2.02 %, utilization 50.0 %, four-state reset, upper layers and abstract pass, 8 chains shift (all pass) | `make eco1-own-checks` |
 | Sign-off run of the ECO level | SIGNOFF PASS | `SIGNOFF FAIL xcopy_engine_eco1: 29 passed; failed: electrical` (its `port_buffers` item alone, now in `signoff/pending`); `frozen`, `equiv`, `rtl`, `slack`, `drc`, `lvs`, `routing`, `ir` pass | `signoff run signoff/xcopy_engine_eco1.toml --record` |
 
 The setup figures at SS and the hold figures at FF of the macro paths rest on
