@@ -574,9 +574,11 @@ looks for an input that tells a pair apart. A cut point that it tells apart
 is taken out, an override whose next state differs with all its cut points
 proved is replaced by a cone copy, and the cones are copied again, until every
 pair is proved. An output whose function changes (``apb_pslverr``) is patched
-the same way, the override OR'ing a condition into release 1.0's value; the
-port keeps its net and pin, and release 1.0's driver moves to a net of its own
-(``patch_port`` in the ECO stage). Then every other register's next state and every output of
+the same way at the input of release 1.0's port buffer, which stays, so that
+the port keeps its net, its pin and its buffer; the old gates before that
+buffer that lose their load are removed. An output without a port buffer
+would take a new driver instead (``patch_port`` in the ECO stage), which
+sign-off's port buffer check then refuses. Then every other register's next state and every output of
 release 1.0 are proved unchanged in the same way, so that a change that the
 patterns missed is found and patched too. An undecided pair stops the script.
 New flip-flops are clocked from the leaf net

@@ -360,23 +360,34 @@ def main():
             hows[key] = how
             log("  %3d cells for %s (%s, a cone copy would take %d)" % (len(cells) - before, key, how, copy))
 
-        # An output port takes a new driver and keeps its net; the old driver moves to a net of its own
+        # An output port driven by a buffer (release 1.0's port buffer) keeps that buffer, and its
+        # input takes the new value, like a register's D; any other port takes a new driver and keeps
+        # its net, and the old driver moves to a net of its own
         ports = []
         for port in changed_ports:
             key = "port:" + port
             before = len(cells)
+            buffer = None
+            driver = old.driver.get(port)
+            if driver and driver[0] != "assign":
+                master, connections = old.instances[driver[0]]
+                inputs = [p for p in library.cells[master]["inputs"] if p in connections]
+                if len(inputs) == 1 and old_sim.value(connections[inputs[0]]) == old_sim.value(port):
+                    buffer = (driver[0], inputs[0], connections[inputs[0]])
+            old_value = buffer[2] if buffer else port
             copy = copy_cost(port)
-            result = override(port, port, copy) if copy > 1 and key not in cone_only else None
+            result = override(old_value, port, copy) if copy > 1 and key not in cone_only else None
             how = "override"
             if result is None:
                 result = new_net_for(port)
                 how = "cone"
-            if result[0] != "new":
-                raise SystemExit("control_patch: output %s would take an old net, which this patch does not handle"
-                                 % port)
-            ports.append((port, result))
+            if buffer is None and result[0] != "new":
+                raise SystemExit("control_patch: output %s has no buffer and would take an old net, which this "
+                                 "patch does not handle" % port)
+            ports.append((port, result, buffer))
             hows[key] = how
-            log("  %3d cells for %s (%s, a cone copy would take %d)" % (len(cells) - before, key, how, copy))
+            log("  %3d cells for %s (%s, a cone copy would take %d%s)" % (
+                len(cells) - before, key, how, copy, ", through its buffer %s" % buffer[0] if buffer else ""))
 
         # Plain flops become scan flops; a flop with an asynchronous set or reset keeps its master and
         # stays off the chains, like the reset synchronizers of release 1.0
@@ -432,7 +443,7 @@ def main():
                     continue
                 pairs.append((("N", new.instances[name][1][pin]), reference(flop[pin])))
                 meaning.append(("register", flop["key"], "cone"))
-        for port, ref in state["ports"]:
+        for port, ref, _ in state["ports"]:
             pairs.append((("N", port), reference(ref)))
             meaning.append(("register", "port:" + port, state["hows"]["port:" + port]))
         results = prover.prove(pairs, folder=os.path.join(os.path.dirname(os.path.abspath(args.out)), "proofs"))
@@ -482,6 +493,8 @@ def main():
     cells, order, edits, flops, nets, ports = (state[k] for k in ("cells", "order", "edits", "flops", "nets", "ports"))
     log("every patched next state and output proved equal to the new synthesis (%d registers, %d outputs, %d cut "
         "points, %d overrides taken back)" % (len(edits) + len(flops), len(ports), len(proven), len(cone_only)))
+    port_edits = [(buffer[0], buffer[1], ref) for port, ref, buffer in ports if buffer]
+    ports = [(port, ref) for port, ref, buffer in ports if not buffer]
 
 
     # Place each new cell at the middle of the old pins on its nets
@@ -512,7 +525,7 @@ def main():
         for ref in pins.values():
             if ref[0] == "new":
                 ends_of_new.setdefault(ref[1], []).append(name)
-    for instance, pin, ref in edits:
+    for instance, pin, ref in edits + port_edits:
         if ref[0] == "new":
             ends_of_new.setdefault(ref[1], []).append(instance)
     port_points = {}
@@ -568,6 +581,7 @@ def main():
         for pin in flop["inputs"]:
             flop[pin] = choose(flop[pin], targets[name])
     edits = [(instance, pin, choose(ref, places[instance])) for instance, pin, ref in edits]
+    port_edits = [(instance, pin, choose(ref, places[instance])) for instance, pin, ref in port_edits]
 
     # Clock each new flop from the leaf net of the nearest old flop under the same gate or port
     for name, flop in flops.items():
@@ -622,7 +636,7 @@ def main():
     # Sweep the old cells that the new cones leave without a load
     removed = []
     loads = {net: list(ends) for net, ends in old.loads.items()}
-    for instance, pin, ref in edits + scan_edits:
+    for instance, pin, ref in edits + port_edits + scan_edits:
         net = old.instances[instance][1][pin]
         loads[net] = [end for end in loads.get(net, []) if end != (instance, pin)]
     for cell_name in order:
@@ -635,7 +649,7 @@ def main():
             if ref[0] == "old":
                 loads.setdefault(ref[1], []).append((name, pin))
     outputs = set(old.outputs)
-    queue = sorted({old.driver[old.instances[i][1][p]][0] for i, p, r in edits + scan_edits
+    queue = sorted({old.driver[old.instances[i][1][p]][0] for i, p, r in edits + port_edits + scan_edits
                     if old.instances[i][1][p] in old.driver})
     while queue:
         instance = queue.pop()
@@ -701,6 +715,10 @@ def main():
                                                              targets[cell_name][1], pins))
         out.write("\n# Registers with a new next state\n")
         for instance, pin, ref in edits:
+            out.write("patch_connect {%s} %s {%s}\n" % (database_name(instance), pin, ref_text(ref)))
+        if port_edits:
+            out.write("\n# Outputs with a new value, at the input of their port buffer\n")
+        for instance, pin, ref in port_edits:
             out.write("patch_connect {%s} %s {%s}\n" % (database_name(instance), pin, ref_text(ref)))
         if ports:
             out.write("\n# Outputs with a new driver\n")
