@@ -707,8 +707,8 @@ judged by the placement keep, and the merge stage counts the refill apart. The g
      - at most 1,120
      - Twice the cells that the patch and its repairs add, as the figure counts them (560: 508 copied or override cells, 17 flip-flops, 19 repair buffers, and the 16 renamed flip-flops under their new names)
    * - ``nets_rerouted``
-     - at most 3,504
-     - Twice the nets that the patch touches (1,752)
+     - at most 3,506
+     - Twice the nets that the patch touches (1,753)
 
 Release
 ~~~~~~~

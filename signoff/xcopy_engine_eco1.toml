@@ -109,7 +109,7 @@ max = 1120
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3504
+max = 3506
 
 # Release faults: each own check on a bad input planted in the copy's built views of the ECO
 # level (or in the floorplan report and constraints, which the ECO shares with release 1.0)
