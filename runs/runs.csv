@@ -60,3 +60,5 @@ macro_timing_01_scaled (ECO; kit view),the ECO level's final layout of the main 
 macro_timing_01_scaled (ECO; scaled view),the same with the scaled fakeram views (an estimate; no macro path misses; worst macro path +30.5 ps),2.8,n/a,2.8,n/a,n/a,n/a
 eco1_06_core_reset_error (ECO stage),both changes on release 1.0 rebuilt: route clean after 4 rounds (478/0/0/0 violations); 110 SLVT swaps on the macro paths with the scaled SS views (-49.8 to +2.8 ps),2.8,0.0,2.8,n/a,0,n/a
 eco1_06_core_reset_error (sign-off),signoff run of xcopy_engine_eco1: SIGNOFF FAIL 29 passed; failed electrical port_buffers on apb_pslverr (pending),2.8,0.0,2.8,n/a,0,14228.8
+eco1_07_port_buffer (ECO stage),both changes with apb_pslverr behind release 1.0's port buffer: route clean after 4 rounds (489/0/0/0 violations); 110 SLVT swaps on the macro paths with the scaled SS views (-54.0 to +1.8 ps),1.8,0.0,3.0,n/a,0,n/a
+eco1_07_port_buffer (sign-off),signoff run of xcopy_engine_eco1: SIGNOFF PASS 30 passed (cells_added 560; cells_moved 0; nets_rerouted 2427),1.8,0.0,3.0,n/a,0,14229

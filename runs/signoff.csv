@@ -21,11 +21,11 @@ xcopy_engine_eco1,core_area_um2,55931.2
 xcopy_engine_eco1,die_area_um2,56972.1
 xcopy_engine_eco1,excepted_endpoints,7980
 xcopy_engine_eco1,exceptions,8
-xcopy_engine_eco1,hold_slack_ns,0.002793
+xcopy_engine_eco1,hold_slack_ns,0.002984
 xcopy_engine_eco1,max_delays_ns,11.111
 xcopy_engine_eco1,period_ns,1.111
-xcopy_engine_eco1,power_mw,72.4526
-xcopy_engine_eco1,setup_slack_ns,0.002823
+xcopy_engine_eco1,power_mw,72.4519
+xcopy_engine_eco1,setup_slack_ns,0.001848
 xcopy_engine_eco1,synth_cells,90685
 xcopy_engine_eco1,timed_endpoints,72326
-xcopy_engine_eco1,wire_length_um,853441
+xcopy_engine_eco1,wire_length_um,853339

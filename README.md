@@ -54,12 +54,12 @@ compared database of both levels equals the signed-off ones byte for byte
 (`runs/eco1_05_clean_checkout.rst`). That ECO carried the CONTROL register
 alone.
 
-**Release 1.1 is not made.** The ECO level with both changes is not signed
-off (below). Before that, `make release RELEASE_SIDE_BY_SIDE=1` at
-`ae5a256`, run beside that build, failed: the kernel's out-of-memory killer
-ended the ECO level's release run and a routing tool of release 1.0's
-(`SIGNOFF FAIL xcopy_engine: 30 passed; failed: routing`, the failed item a
-tool ended by signal 9; `runs/release_1_1.rst`).
+**Release 1.1 is not made yet.** The ECO level with both changes is signed
+off (below); its release run is the next step. An earlier `make release
+RELEASE_SIDE_BY_SIDE=1` at `ae5a256`, run beside a build, failed: the
+kernel's out-of-memory killer ended the ECO level's release run and a routing
+tool of release 1.0's (`SIGNOFF FAIL xcopy_engine: 30 passed; failed:
+routing`, the failed item a tool ended by signal 9; `runs/release_1_1.rst`).
 
 **Release 1.1 (the ECO level) carries two changes.** Release 1.1 is release
 1.0 plus one functional ECO with two changes (plan, First functional ECO):
@@ -75,13 +75,17 @@ database with the patch placed in its gaps and none of its cells moved; the
 touched nets are routed in rounds with every other net held by its FIXED
 wires. The ECO stage also swaps to SLVT the cells of the macro paths that
 miss setup at SS when the SRAM views are scaled like the kit's cells (see
-the targets below). On the tree of `360c1ba`, with release 1.0 rebuilt
-from synthesis to GDS in an empty build folder, `make eco1 THREADS=8
-ROUTE_THREADS=12` laid the ECO out: 560 cells added by sign-off's count, none
-moved, the route clean after four rounds. Its sign-off run failed one item
-only, `electrical` `port_buffers`: `apb_pslverr` is driven by the patch's
-OAI21 with no buffer in between. That item stands in `signoff/pending`, so
-**the ECO level is not signed off** (`runs/eco1_06_core_reset_error.rst`).
+the targets below). The changed output `apb_pslverr` is patched at the input
+of release 1.0's port buffer, which stays. On the tree of `a291146`, with
+release 1.0 rebuilt from synthesis to GDS in an empty build folder, `make
+eco1 THREADS=8 ROUTE_THREADS=12` laid the ECO out: 560 cells added by
+sign-off's count, none moved, the route clean after four rounds. **The ECO
+level is signed off:** on the tree of `0b1ec26`, `signoff run
+signoff/xcopy_engine_eco1.toml --record` ended `SIGNOFF PASS
+xcopy_engine_eco1: 30 passed` with no row in `signoff/pending`, and every own
+check passes (`runs/eco1_07_port_buffer.rst`). The layout before, whose patch
+drove `apb_pslverr` from a new gate with no buffer, failed `port_buffers`
+(`runs/eco1_06_core_reset_error.rst`).
 
 The CONTROL register alone was laid out and signed off at `c299f58`
 (`runs/eco1_04_fixed_hold.rst`) and again from a clean checkout of `236e5d7`
@@ -93,11 +97,13 @@ outside the build and CI.
 ## Release 1.1: the ECO level's targets and results
 
 Bench figures of the CONTROL register are from
-`runs/eco1_01_control_register.rst`; the core reset sweep, the patch, route,
-layout, timing, own-check and sign-off figures are from
-`runs/eco1_06_core_reset_error.rst` (ECO of commit `360c1ba` on release
-1.0 rebuilt from an empty build folder); the scaled macro figures from
-`runs/macro_timing_01_scaled.rst` and that record.
+`runs/eco1_01_control_register.rst`; the core reset sweep and the bench,
+coverage and mutant figures from `runs/eco1_06_core_reset_error.rst`; the
+patch, route, layout, timing, own-check and sign-off figures from
+`runs/eco1_07_port_buffer.rst` (ECO of commit `a291146` on release 1.0
+rebuilt from an empty build folder, signed off on the tree of `0b1ec26`);
+the scaled macro figures from `runs/macro_timing_01_scaled.rst` and
+`runs/eco1_07_port_buffer.rst`.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
@@ -113,16 +119,16 @@ layout, timing, own-check and sign-off figures are from
 | Patched netlist against the patched RTL | equal | equal | sign-off `rtl` |
 | `cells_moved` | 0 | 0 | sign-off `frozen` |
 | `cells_added` | at most 1,120 | 560 (508 copied cells, 17 flip-flops, 19 repair buffers and the 16 renamed flip-flops; the refill counted apart) | sign-off `frozen`, ECO stage |
-| `nets_rerouted` | at most 3,504 | 2,447 (the route's rounds routed 2,467) | sign-off `frozen`, route stage |
-| Route of the touched nets | no violation, no marker of the router's checker | 0 route violations, 0 nets on new cells, 0 checker markers after round 4 (2,467 nets routed) | route stages, `eco/eco1_check_route.tcl` |
-| Setup at SS, hold at FF (func) | not negative | +2.8 ps with the kit's views (0 swaps by release 1.0's swap stage), +2.8 ps (estimates for the macro paths) | sign-off `slack` |
-| Slew, capacitance, buffer at every port | Liberty limits; no port on logic | Liberty limits met; `port_buffers` fails: `apb_pslverr` is driven by the patch's OAI21 with no buffer (pending) | sign-off `electrical` |
-| Setup at SS with the macro views scaled to SS (estimate) | not negative | -49.8 ps before the ECO stage's 110 SLVT swaps on the macro paths, +2.8 ps after them (stage); worst macro path +30.5 ps, nothing misses hold at FF (run `macro_timing_01`) | `make eco1-macro-timing` |
+| `nets_rerouted` | at most 3,506 | 2,427 (the route's rounds routed 2,450) | sign-off `frozen`, route stage |
+| Route of the touched nets | no violation, no marker of the router's checker | 0 route violations, 0 nets on new cells, 0 checker markers after round 4 (2,450 nets routed) | route stages, `eco/eco1_check_route.tcl` |
+| Setup at SS, hold at FF (func) | not negative | +1.8 ps with the kit's views (0 swaps by release 1.0's swap stage), +3.0 ps (estimates for the macro paths) | sign-off `slack` |
+| Slew, capacitance, buffer at every port | Liberty limits; no port on logic | Liberty limits met; every port behind a buffer (`apb_pslverr` behind release 1.0's) | sign-off `electrical` |
+| Setup at SS with the macro views scaled to SS (estimate) | not negative | -54.0 ps before the ECO stage's 110 SLVT swaps on the macro paths, +1.8 ps after them (stage, run `eco1_07`); on the layout of `eco1_06`, worst macro path +30.5 ps and nothing missing hold at FF (run `macro_timing_01`) | `make eco1-macro-timing` |
 | IR drop | release 1.0's limit | 2.60 % (16.4 mV) | sign-off `ir` |
 | DRC, LVS, routing | no marker, no open or short | 0 violations, pass, pass (0 router violations) | sign-off `drc`, `lvs`, `routing` |
 | Power | recorded | 72.45 mW | sign-off `power` |
-| Own checks (insertion, skew, SLVT share, upper layers, utilization, scan shift, four-state reset, clock slew, abstract) | release 1.0's targets | insertion 318.9 ps, skew 57.6 ps, SLVT 2.02 %, utilization 50.0 %, four-state reset, upper layers and abstract pass, 8 chains shift (all pass) | `make eco1-own-checks` |
-| Sign-off run of the ECO level | SIGNOFF PASS | `SIGNOFF FAIL xcopy_engine_eco1: 29 passed; failed: electrical` (its `port_buffers` item alone, now in `signoff/pending`); `frozen`, `equiv`, `rtl`, `slack`, `drc`, `lvs`, `routing`, `ir` pass | `signoff run signoff/xcopy_engine_eco1.toml --record` |
+| Own checks (insertion, skew, SLVT share, upper layers, utilization, scan shift, four-state reset, clock slew, abstract) | release 1.0's targets | insertion 318.3 ps, skew 57.0 ps, SLVT 2.02 %, utilization 50.0 %, four-state reset, upper layers and abstract pass, 8 chains shift (all pass) | `make eco1-own-checks` |
+| Sign-off run of the ECO level | SIGNOFF PASS | `SIGNOFF PASS xcopy_engine_eco1: 30 passed`, no row in `signoff/pending` | `signoff run signoff/xcopy_engine_eco1.toml --record` |
 
 The setup figures at SS and the hold figures at FF of the macro paths rest on
 the kit's typical SRAM views with the constraints' 10 % either way, and are
@@ -243,6 +249,10 @@ Closed:
 - The error of a core register access that ends while the core is in reset
   is mended in release 1.1, with a bench sweep that fails on the RTL before
   the mend (`runs/eco1_06_core_reset_error.rst`).
+- The ECO level with both changes: route clean after four rounds, own checks
+  all pass, and its sign-off run ended SIGNOFF PASS with nothing pending
+  (`runs/eco1_07_port_buffer.rst`, layout of `a291146`, run on the tree of
+  `0b1ec26`).
 - The SRAM macro paths are timed with the macro views scaled to SS and FF
   (`make macro-timing`, `make eco1-macro-timing`,
   `runs/macro_timing_01_scaled.rst`).
@@ -302,18 +312,14 @@ Open and weaknesses:
   die, and the own check `abstract` fails on the old abstract and passes on
   the new one; a rebuild of release 1.0 at this commit writes the corrected
   abstract.
-- The ECO level is not signed off: its sign-off run fails `electrical`
-  (`port_buffers`) on `apb_pslverr`, which the patch's OAI21 drives with no
-  buffer between, because `patch_port` moved release 1.0's output buffer onto
-  the old value's net. The row stands in `signoff/pending`. The mend is for
-  `eco/control_patch.py` to feed that buffer's input instead of the port,
-  which changes the patch and needs the ECO laid out and signed off again
-  (about three hours with the route rounds).
-- Release 1.1 is not made: it needs the ECO level signed off, then one `make
-  release` with nothing else running (`make release` at `ae5a256` failed for
-  memory beside a build, `runs/release_1_1.rst`). The ECO level's eight
-  release faults passed as non-release faults (8 of 8) but have not run in a
-  release run.
+- Release 1.1 is not made: its `make release` is the next step (`make
+  release` at `ae5a256` failed for memory beside a build,
+  `runs/release_1_1.rst`). The ECO level's eight release faults passed as
+  non-release faults (8 of 8) but have not run in a release run.
+- The ECO level's setup at SS is met by +1.8 ps: the worst path is release
+  1.0's recovery check of `core_rst_n` at `u_core_reset.stage2_q`, whose
+  port budget counts from the register nearest the mean clock arrival, which
+  the ECO's new flip-flops move.
 - For that release the clone's copy of the build folder had the ECO's input
   stamp written anew (its list changed at `2a5cd7e`) and `7_routed.odb`
   marked current with `touch`, its inputs unchanged in content; the
@@ -362,7 +368,7 @@ Open and weaknesses:
 | `constraints/` | SDC for the func and shift modes, in ps and fF |
 | `flow/` | Kit derivation, Yosys and OpenROAD scripts, one a stage, and `flow.mk` |
 | `scripts/` | Tool check, the floorplan check and the project's own sign-off checks (`scripts/checks.mk`) |
-| `signoff/` | Sign-off configurations of release 1.0 and the ECO level, the specification's locked limits, pending rows |
+| `signoff/` | Sign-off configurations of release 1.0 and the ECO level, the specification's locked limits, and pending rows while any item is open |
 | `eco/` | The ECO of release 1.1 (the CONTROL register and the core reset's error): RTL, bench and model patches, the gate-level patch script and its committed output, the ECO's stages and `eco1.mk` |
 | `doc/` | Plan, interface specification, integration notes, design review, protocol models |
 | `runs/` | Run table, run records and the layout picture |
