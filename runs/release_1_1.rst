@@ -1,11 +1,54 @@
-Release 1.1 (not made: both release runs ended by the kernel for memory)
-=======================================================================
+Release 1.1
+===========
 
-Release 1.1 is release 1.0 plus the CONTROL register ECO (plan, First
-functional ECO). Its release was tried from ``ae5a256`` and did not pass:
+Release 1.1 is release 1.0 plus one functional ECO with two changes (plan,
+First functional ECO): the CONTROL register, and the error of a core
+register access that ends while the core is in reset. **Release 1.1 is
+commit** ``0b1ec26``. In a clean clone of that commit (its tree clean), with
+the specification's locked limits beside it and an empty HOME:
+
+.. code-block:: text
+
+   make release RELEASE_SIDE_BY_SIDE=1 THREADS=4 SIGNOFF_JOBS=4
+   release exit 0 after 10984 s
+
+The build folder was a copy of this session's main build: release 1.0
+rebuilt from synthesis to GDS in an empty build folder
+(``runs/eco1_06_core_reset_error.rst``) and the ECO laid out on it by
+``make eco1`` on the tree of ``a291146`` (``runs/eco1_07_port_buffer.rst``).
+Between ``a291146`` and ``0b1ec26`` only the sign-off configuration's
+``nets_rerouted`` goal, the plan and the pending list changed, none of them
+an input of a build stage. Make reran only rules that compare dates: release
+1.0's hand-off copies and its six timing views, the ECO's scan chain copies,
+and the patched copy of the ECO's sources. The run shared the machine for
+its first 44 minutes with the ECO's recorded sign-off run (``-j 10``) and
+own checks.
+
+Make ran the own checks of both levels (``own-checks: all checks passed``,
+twice) and ``signoff run --release`` of each level side by side. The tool's
+closing lines, as they came (the two runs' lines interleave):
+
+.. code-block:: text
+
+   PASS  faults       8 of 8 items passed, 2401 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS xcopy_engine_eco1: 32 passed; not applicable: antenna, levels
+   PASS  faults       7 of 7 items passed, 2340 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS xcopy_engine: 31 passed; not applicable: frozen, antenna, levels
+
+Each level's release faults (eight on the ECO level, seven on release 1.0)
+failed their checks as they should, so ``faults`` passed; nothing was
+pending. The longest checks were ``drc`` (6,092 and 6,099 s) and
+``mutants`` (6,168 and 6,188 s).
+
+The attempt at ``ae5a256`` (not made: both release runs ended by the kernel for memory)
+---------------------------------------------------------------------------------------
+
+That release carried the CONTROL register alone. It was tried from ``ae5a256`` and did not pass:
 ``make release`` exited 2 after 7,755 s, since the kernel's out-of-memory
 killer ended the ECO level's release run and one routing tool of release
-1.0's (below). Release 1.1 is therefore not made. In a clean checkout of that
+1.0's (below), so release 1.1 was not made then. In a clean checkout of that
 commit (a clone brought to it by ``git pull``, its tree clean), with the specification's locked limits beside it and an empty HOME,
 ``make release RELEASE_SIDE_BY_SIDE=1 THREADS=5 SIGNOFF_JOBS=5`` ran the own
 checks of both levels, which all passed, and ``signoff run --release`` of
@@ -14,7 +57,7 @@ each level, side by side, while the clean-checkout build of
 sign-off run on the same machine (47 GB).
 
 The build folder
-----------------
+~~~~~~~~~~~~~~~~
 
 The clone's build folder was a copy of the one that release 1.0 and the ECO
 were signed off in: release 1.0's stages are route 9's
@@ -40,7 +83,7 @@ attempts below had also rerun the stand-alone constraint writer and the
 copy of the scan chain file, whose rules compare dates.
 
 The tool's lines
-----------------
+~~~~~~~~~~~~~~~~
 
 Release 1.0 (``signoff run signoff/xcopy_engine.toml -j 5 --release``):
 
@@ -69,7 +112,7 @@ a machine with nothing else running (the default runs the two levels one
 after the other; side by side they take about 20 GB).
 
 Attempts before it
-------------------
+~~~~~~~~~~~~~~~~~~
 
 Four attempts came before this one. None changed a committed file or a
 database that a level's sign-off judges; each was stopped by its process

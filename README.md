@@ -54,12 +54,16 @@ compared database of both levels equals the signed-off ones byte for byte
 (`runs/eco1_05_clean_checkout.rst`). That ECO carried the CONTROL register
 alone.
 
-**Release 1.1 is not made yet.** The ECO level with both changes is signed
-off (below); its release run is the next step. An earlier `make release
-RELEASE_SIDE_BY_SIDE=1` at `ae5a256`, run beside a build, failed: the
-kernel's out-of-memory killer ended the ECO level's release run and a routing
-tool of release 1.0's (`SIGNOFF FAIL xcopy_engine: 30 passed; failed:
-routing`, the failed item a tool ended by signal 9; `runs/release_1_1.rst`).
+**Release 1.1 is made: commit `0b1ec26`.** In a clean clone of `0b1ec26`
+with a copy of this session's build folder (release 1.0 rebuilt from an
+empty folder, the ECO laid out on it), `make release RELEASE_SIDE_BY_SIDE=1
+THREADS=4 SIGNOFF_JOBS=4` exited 0 after 10,984 s: the own checks of both
+levels all pass, `SIGNOFF PASS xcopy_engine_eco1: 32 passed; not applicable:
+antenna, levels` and `SIGNOFF PASS xcopy_engine: 31 passed; not applicable:
+frozen, antenna, levels`, with every release fault of both levels failing
+its check (`runs/release_1_1.rst`). An earlier attempt at `ae5a256`, with
+the CONTROL register alone, was ended by the kernel for memory beside a
+build.
 
 **Release 1.1 (the ECO level) carries two changes.** Release 1.1 is release
 1.0 plus one functional ECO with two changes (plan, First functional ECO):
@@ -253,6 +257,9 @@ Closed:
   all pass, and its sign-off run ended SIGNOFF PASS with nothing pending
   (`runs/eco1_07_port_buffer.rst`, layout of `a291146`, run on the tree of
   `0b1ec26`).
+- Release 1.1 (`runs/release_1_1.rst`): `make release` on `0b1ec26` ended
+  SIGNOFF PASS for both levels with nothing open, the ECO level's eight
+  release faults and release 1.0's seven each failing its check.
 - The SRAM macro paths are timed with the macro views scaled to SS and FF
   (`make macro-timing`, `make eco1-macro-timing`,
   `runs/macro_timing_01_scaled.rst`).
@@ -312,10 +319,11 @@ Open and weaknesses:
   die, and the own check `abstract` fails on the old abstract and passes on
   the new one; a rebuild of release 1.0 at this commit writes the corrected
   abstract.
-- Release 1.1 is not made: its `make release` is the next step (`make
-  release` at `ae5a256` failed for memory beside a build,
-  `runs/release_1_1.rst`). The ECO level's eight release faults passed as
-  non-release faults (8 of 8) but have not run in a release run.
+- One `make signoff` of both levels from an empty build folder has not
+  been run with both changes: release 1.0 was rebuilt to GDS, the ECO laid
+  out and each level signed off in separate invocations (`runs/eco1_06_core_reset_error.rst`,
+  `runs/eco1_07_port_buffer.rst`, `runs/release_1_1.rst`); the one-invocation run from a
+  clean checkout was made at `236e5d7` with the CONTROL register alone.
 - The ECO level's setup at SS is met by +1.8 ps: the worst path is release
   1.0's recovery check of `core_rst_n` at `u_core_reset.stage2_q`, whose
   port budget counts from the register nearest the mean clock arrival, which
